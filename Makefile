@@ -28,6 +28,7 @@ FORCE:
 include flow/eis_tile/rules.mk
 include flow/eis_top/rules.mk
 -include flow/checks/rules.mk
+-include tb/rules.mk
 
 # Continuous integration
 .PHONY: ci

@@ -322,6 +322,46 @@ with rounding and saturation, and the addend with its saturation. One of the
 The pipeline's latency is 103 cycles, so up to 26 samples are in flight, and
 the skid FIFO behind it holds 28.
 
+Floorplan
+---------
+
+The tile's die is 111.0 x 119.9 um, with a core of 108.9 x 117.7 um inside a
+margin of 1.08 um. At the floorplan its cells, scan flops and taps fill 58%
+of the core. The tile synthesizes to about 42,000 cells rather than the
+25,000 first estimated, so its area is 1.7 times the first estimate, and its
+shape is chosen so that the top stays at 3:2. The pins lie on M5 only, along
+the south edge that faces the spine, each on an M5 track. A tile turned R180
+therefore lands every pin on a track of the top as well.
+
+The top's die follows from the tile:
+
+.. list-table::
+   :header-rows: 1
+
+   * - dimension
+     - derivation
+     - size
+   * - width
+     - west column 30 um + 4 tiles x 111.0 um + 3 channels x 6 um
+     - 492.1 um
+   * - height
+     - 2 tile rows x 119.9 um + spine 88 um
+     - 327.8 um
+   * - ratio
+     - width / height
+     - 1.50
+
+Tiles 0 to 3 sit along the north edge and tiles 4 to 7 along the south edge,
+turned R180, so that all pins face the spine. The channels between tiles are
+6 um, half the 12 um allowed. The column pitch is 117.0 um. Under each column
+the spine holds the four cache banks of its north and south tile (16.7 x
+42.0 um each), each tile's pair facing across an 8 um channel that holds its
+cache port, which takes 83 um of the column. The west column holds the AXI
+master, fill engine, write combiner, APB slave, job control and the attitude
+unit with the gyro table. The through-bus stages are fenced in 12 um strips
+at one and two thirds of the width, so each of the three segments is about
+160 um long.
+
 Clocking and timing budget
 --------------------------
 
@@ -337,6 +377,36 @@ register stage per column or third of the width rather than a multicycle
 path. No false or multicycle path is planned inside one clock domain. The
 only exceptions are the APB handshake's crossings between ``pclk`` and
 ``clk``, which are bounded by a maximum delay.
+
+Both levels count their port budgets from the mean arrival of ``clk`` at
+their own registers. The top's tree therefore reaches each tile's ``clk`` pin
+one tile insertion delay ahead of the top's registers, so that the engine
+keeps one mean arrival. The project's clock check holds both trees to these
+targets at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+     - reason
+   * - skew within a level
+     - 44 ps
+     - 5% of the period, the window that port registers must keep around
+       the mean
+   * - tile insertion delay, mean
+     - 300 ps
+     - the east tiles' pins lie about 450 um from the ``clk`` port, about
+       200 ps of trunk at SS, within the top's 500 ps
+   * - top insertion delay, mean of its own registers
+     - 500 ps
+     - 5% derates on the unshared part of a boundary path's clock cost about
+       10% of it, and half of the 100 ps left on the top's side of a boundary
+       (about 300 ps used of 400 ps) allows 500 ps
+   * - each tile's mean arrival against the top's mean
+     - 10 ps
+     - each level repairs hold for data that changes at its own mean, so the
+       means may differ by no more than the 10 ps hold uncertainty
 
 Test
 ----

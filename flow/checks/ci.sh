@@ -25,9 +25,9 @@ step() {
   fi
 }
 
-# Sources, lock, testbench and mutants of both levels
-step signoff_tile signoff run signoff/eis_tile.toml --only lock,design,bench,mutants --out "$out/signoff_eis_tile" -j 4
-step signoff_top signoff run signoff/eis_top.toml --only lock,design,bench,mutants --out "$out/signoff_eis_top" -j 4
+# Sources, lock, testbench, mutants and coverage of both levels
+step signoff_tile signoff run signoff/eis_tile.toml --only lock,design,bench,mutants,coverage --out "$out/signoff_eis_tile" -j 4
+step signoff_top signoff run signoff/eis_top.toml --only lock,design,bench,mutants,coverage --out "$out/signoff_eis_top" -j 4
 
 # The tile's flow through placement; each stage stops on an unconstrained
 # endpoint, a constraint that matches nothing, an illegal macro or an
