@@ -321,7 +321,8 @@ working set; writes to the shadow set during a job change only the next job.
    * - 0x05C
      - ``GYRO_CTRL``
      - RW
-     - ``GYRO_COUNT`` (7:0, 2 to 128), ``ROW_STEP`` (31:16)
+     - ``GYRO_COUNT`` (7:0, 2 to 128; a value below 2 reads as 2 and one above
+       128 as 128), ``ROW_STEP`` (31:16)
    * - 0x060
      - ``ROW_OFFSET``
      - RW

@@ -260,6 +260,42 @@ def case_queuefill():
                 job, gyro, seed=23, container_noise=True)
 
 
+def case_saturate():
+    job = make_job(
+        src_addr=0x09_0000_0000, src_width=64, src_height=48,
+        dst_addr=0x09_0200_0000, dst_width=16, dst_height=8,
+        params=model.Params(OUT_CX=641, OUT_CY=371, KX=65535, KY=65535, K1=-14336, K2=31744,
+                            A1=-1809, A2=-9811, A3=-14597, FS=100, SRC_CX=32 * 32, SRC_CY=24 * 32),
+        cam_q=(16025, 2817, -936, -1676),
+        gyro_addr=0x09_0100_0000, gyro_count=2, row_step=0x4000, row_offset=0,
+        segments=[(0, 1)] + [(0, 0)] * 7,
+    )
+    gyro = [(16384, 0, 0, 0), (16384, 0, 0, 0)]
+    return Case("saturate", "Tile 0 alone on one block near the corner of the virtual lens (R from 1.74 to 2.0), "
+                "with extreme lens coefficients and a 24-degree camera tilt, so that p of the second inversion "
+                "step and u^2 saturate for some samples and not for others, and v q reaches 0.95, while "
+                "every window stays inside the source plane.",
+                job, gyro, seed=24, container_noise=True)
+
+
+def case_overflow():
+    job = make_job(
+        src_addr=0x0A_0000_0000, src_width=40, src_height=12,
+        dst_addr=0x0A_0200_0000, dst_width=16, dst_height=1,
+        params=model.Params(OUT_CX=32767, OUT_CY=32767, KX=65535, KY=65535, K1=0, K2=0,
+                            A1=8192, A2=0, A3=0, FS=-32768, SRC_CX=20 * 32, SRC_CY=6 * 32),
+        cam_q=(16384, 0, 0, 0),
+        gyro_addr=0x0A_0100_0000, gyro_count=2, row_step=0x4000, row_offset=0,
+        segments=[(0, 1)] + [(0, 0)] * 7,
+    )
+    gyro = [(-32768, 0, 0, 0), (32767, 0, 0, 0)]
+    return Case("overflow", "Tile 0 alone on one row of 16 samples where every bound is reached: xo and yo "
+                "saturate at -2.0, uf and vf at -2.0, and uf * FS with FS = -32768 exceeds the 19-bit range, so "
+                "the source position clamps at 2^18 - 1 and every window takes the plane's last sample. The gyro "
+                "entries -2.0 and 1.99994 saturate the attitude unit's dot product negative and its norm positive.",
+                job, gyro, seed=25, container_noise=True)
+
+
 # Source plane and memory image
 
 def make_source(case):
@@ -538,6 +574,32 @@ def check_case(case, result, stats):
         case.notes.append(f"source step per output sample is {(edge[1] - edge[0]) / 32:.2f} columns at x = 0 "
                           f"and {(centre[1] - centre[0]) / 32:.2f} at x = 1022")
 
+    if case.name == "saturate":
+        p = job.params
+        counts = {"p2": 0, "uu": 0, "q": 0}
+        samples = 0
+        for (x, y), (_, _, tile) in result.positions.items():
+            stages = model.source_position(x, y, result.matrices[y], p)[2]
+            u2 = model.mul(model.mul(stages["s1"], stages["s1"]), stages["R"])
+            counts["p2"] += model.ONE + model.mul(p.K1, u2) + model.mul(p.K2, model.mul(u2, u2)) > 32767
+            counts["uu"] += stages["u"] * stages["u"] + (1 << 13) >= 32768 << 14
+            counts["q"] += stages["q"] < 0
+            samples += tile == 0
+        assert samples == len(positions), "a sample lies outside tile 0"
+        assert all(0 < counts[key] < samples for key in ("p2", "uu")), f"saturations {counts} of {samples}"
+        case.notes.append(f"p of the second inversion step saturates at 2.0 for {counts['p2']} of {samples} samples, "
+                          f"u^2 for {counts['uu']}, and q is negative for {counts['q']}")
+
+    if case.name == "overflow":
+        stages = [model.source_position(x, y, result.matrices[y], job.params)[2] for x, y in result.positions]
+        assert all(st["xo"] == -32768 and st["uf"] == -32768 and st["px"] == (1 << 18) - 1 for st in stages)
+        assert all((pos_x, pos_y) == (model.POS_MAX, model.POS_MAX) for pos_x, pos_y, _ in positions)
+        attitude = {}
+        model.row_matrix(0, case.gyro, job.gyro_count, job.row_step, job.row_offset, job.cam_q, stages=attitude)
+        assert attitude["dot"] == -32768 and attitude["n"] == 32767, f"attitude stages {attitude}"
+        case.notes.append(f"every sample has xo = yo = uf = vf = -32768 and source position ({model.POS_MAX}, "
+                          f"{model.POS_MAX}); the first row's dot product is {attitude['dot']} and its norm {attitude['n']}")
+
     inside = sum(1 for pos_x, pos_y, _ in positions
                  if 32 <= pos_x < 32 * (job.src_width - 2) and 32 <= pos_y < 32 * (job.src_height - 2))
     case.notes.append(f"{len(positions) - inside} of {len(positions)} windows are clamped at a plane edge")
@@ -801,7 +863,7 @@ def write_tap_table():
 def main():
     builders = [case_basic, case_fullwidth, case_conflict, case_workload, case_yaw180, case_plane2, case_rowstep]
     builders += [partial(case_shallow, height) for height in (1, 2)]
-    builders += [case_tall, case_queuefill]
+    builders += [case_tall, case_queuefill, case_saturate, case_overflow]
     CASES.mkdir(parents=True, exist_ok=True)
     print(f"writing cases to {CASES}")
     rows = []

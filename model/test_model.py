@@ -13,7 +13,8 @@ import gen_cases  # noqa: E402
 
 TOP = 32767 / 16384
 
-CASE_NAMES = ["basic", "fullwidth", "conflict", "workload", "yaw180", "plane2", "rowstep", "shallow1", "shallow2", "tall", "queuefill"]
+CASE_NAMES = ["basic", "fullwidth", "conflict", "workload", "yaw180", "plane2", "rowstep", "shallow1", "shallow2", "tall", "queuefill",
+              "saturate", "overflow"]
 
 # Tolerances, in LSB of Q1.14 unless stated
 STAGE_TOLERANCE = {"s2": 4, "w": 6, "q": 10, "uf": 16, "vf": 16}

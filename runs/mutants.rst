@@ -93,6 +93,40 @@ memory model were added, the check passed again with four survivors:
        rate.
    * - three ``eis_mul16`` mutants in units 4, 9 and 10 (an overflow flag,
        one addend bit, one carry bit)
-     - open
-     - Not reached yet. A test needs the operations that the schedule puts
-       on these units driven into their saturating operand ranges.
+     - caught
+     - The ``saturate`` case (extreme lens coefficients near the virtual
+       lens's corner, 24 degree tilt) saturates the second inversion step's
+       ``p`` on unit 4 and ``u`` squared on unit 9, and drives ``v`` times
+       ``q`` on unit 10 to 0.95. It runs at the end of ``yaw180``.
+
+Latest runs
+-----------
+
+After the ``saturate`` and ``overflow`` cases were added to ``yaw180``, both
+levels' mutant checks were run again with two threads on a loaded machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all modules
+     - control logic
+     - survivor
+     - time
+   * - ``eis_tile``
+     - 30 of 30
+     - 19 of 20
+     - ``refill`` in ``read_valid_q``, not reachable (above)
+     - 888 s
+   * - ``eis_top``
+     - 29 of 30
+     - 20 of 20
+     - the source-row limit in ``eis_param_store`` (tile 5), not reachable
+       (above)
+     - 1,653 s
+
+Coverage in the same state of the bench is 100% of lines at both levels,
+99.87% of branches in the top and 100% in the tile. The one branch left is
+the clamp of ``GYRO_COUNT`` below 2, which only a value outside the
+register's range reaches. Four pieces of code that no input reaches are
+excluded in ``signoff/eis_top.toml`` with their reasons.

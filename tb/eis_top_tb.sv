@@ -837,6 +837,7 @@ module eis_top_tb;
 
   // Answer one write with SLVERR; the job still ends with DONE
   task automatic test_yaw180();
+    string saturation_cases[2] = '{"saturate", "overflow"};
     moderate_memory();
     u_mem.configure(20, 100, 75, 80, 80, 85, 85, 12);
     load_case("yaw180");
@@ -853,6 +854,13 @@ module eis_top_tb;
       load_case($sformatf("shallow%0d", height));
       program_changes();
       run_job($sformatf("shallow%0d", height));
+    end
+
+    // Saturate tile 0's multipliers, then reach every bound at once
+    foreach (saturation_cases[i]) begin
+      load_case(saturation_cases[i]);
+      program_changes();
+      run_job(saturation_cases[i]);
     end
   endtask
 

@@ -9,7 +9,7 @@ if [ ${#runs[@]} -eq 0 ]; then
   runs=(basic fullwidth conflict farfill workload apb_reset abort reset_midjob yaw180 awstall)
 fi
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 mkdir -p "$build"
 
 # Sources in the order the sign-off reads them
@@ -45,7 +45,7 @@ fi
 
 echo "run_bench: building with Verilator (${#files[@]} files)"
 start=$(date +%s)
-if ! verilator --binary --timing --assert --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
+if ! verilator --binary --timing --assert --timescale 1ns/1ps -j "${BENCH_JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style \
      --top-module eis_top_tb -Mdir "$build/obj" -o Veis_top_tb "${files[@]}" \
      > "$build/build.log" 2>&1; then
   grep -m 20 -E "%Error" "$build/build.log"

@@ -1,0 +1,99 @@
+Own checks
+==========
+
+The project's own scripts in ``flow/checks`` cover the targets that the
+sign-off does not measure. Each was run once on the layouts that existed when
+it was written, and once on a bad input, to see it fail. The bad inputs were
+doctored copies of databases in ``build/checks/bad`` and are not committed.
+
+Figures on the current layouts
+------------------------------
+
+These figures come from the tile's floorplan and clock-tree databases and the
+top's floorplan and placement, all with wire parasitics estimated from
+placement. None of them rests on a routed database yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - input
+     - figure
+     - target
+     - verdict
+   * - ``check-utilization``
+     - tile ``2_floorplan.odb``
+     - 58.64%
+     - 58% within 2 points
+     - pass
+   * - ``check-channels``
+     - top ``2_floorplan.odb``
+     - 6.000 um, all six gaps
+     - at most 12 um
+     - pass
+   * - ``check-outline``
+     - top ``3_place.odb``
+     - 492.156 x 327.780 um, ratio 1.5015
+     - 1.45 to 1.55
+     - pass
+   * - ``check-slvt``
+     - tile ``4_clock.odb``, top ``3_place.odb``
+     - tile 1.34%, top 0%, engine 1.18%
+     - at most 32%
+     - pass
+   * - ``check-clocks``, tile
+     - ``4_clock.odb``
+     - SS mean 331.3 ps (302.6 to 354.2), skew 51.6 ps; TT 237.3 ps, skew
+       42.1 ps; FF 184.7 ps, skew 36.7 ps
+     - insertion 300 ps, skew 44 ps
+     - fail at SS
+   * - ``flat-timing``
+     - both synthesized netlists, ideal clocks, no SPEF
+     - ``func`` SS setup +63.9 ps, hold -14.4 ps; FF hold -19.9 ps
+     - no negative slack
+     - fail (no hold repair in a synthesized netlist)
+
+The tile's first tree misses its insertion and skew targets at SS; the figure
+rests on estimated wires and is listed in ``signoff/pending``. The flat
+timing run on synthesized netlists only shows that the script reads both
+levels and links eight tiles; ``make signoff`` runs it on the sign-off's
+final netlists with each corner's SPEF.
+
+Failures on bad inputs
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - output
+   * - ``check-utilization``
+     - every tenth cell removed from the tile's floorplan
+     - ``FAIL utilization: 52.80% of the core, target 58% within 2 points``
+   * - ``check-channels``
+     - ``u_tile_2`` moved 8 um east
+     - ``FAIL channel u_tile_1 to u_tile_2: 13.964 um``
+   * - ``check-outline``
+     - die 40 um taller
+     - ``FAIL outline: die 400.140 x 300.820 um, width over height 1.330``
+   * - ``check-slvt``
+     - every third cell swapped to its SLVT twin
+     - ``FAIL slvt eis_tile: 14158 of 42476 cells, 33.33%``
+   * - ``check-clocks``
+     - 320 clock buffers of the queue made BUFx2
+     - ``FAIL skew eis_tile fast: 49.0 ps, at most 44 ps``
+   * - ``flat-timing``
+     - synthesized netlists, which have no hold repair
+     - ``FAIL hold func slow: worst slack -14.4 ps``
+   * - ``check-outline``, ``check-slvt``
+     - no final database
+     - ``ORD-0007 ... does not exist``, the step fails
+
+The SDCs set no limit on clock slew (``set_max_transition -clock_path``), so
+no clock-slew script is needed; the sign-off's own clock check holds the slew
+at the registers' clock pins.
+
+``make signoff`` passes a level only on ``SIGNOFF PASS``. Its runner was
+checked with stand-in commands in place of make and the sign-off; it has not
+yet been run end to end.
