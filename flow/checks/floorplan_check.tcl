@@ -1,4 +1,4 @@
-# Floorplan and scan check of the placed tile
+# Floorplan and scan check of the tile
 
 source flow/eis_tile/setup.tcl
 
@@ -61,28 +61,50 @@ proc package_value {name} {
   return $value
 }
 
-# Outline against the plan
+# Outline: the fixed die, with die and core on the site and row grid
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set die_size [list [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]]
-set off 0.0
-foreach actual $die_size planned $plan_size {
-  set off [expr {max($off, abs($actual - $planned) / $planned)}]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set site [[lindex [$block getRows] 0] getSite]
+set off_grid {}
+foreach {name length unit} [list \
+  "die width" [$die dx] [$site getWidth] "die height" [$die dy] [$site getHeight] \
+  "core x" [expr {[$core xMin] - [$die xMin]}] [$site getWidth] "core y" [expr {[$core yMin] - [$die yMin]}] [$site getHeight] \
+  "core width" [$core dx] [$site getWidth] "core height" [$core dy] [$site getHeight]] {
+  if {$length % $unit} {
+    lappend off_grid $name
+  }
 }
-result outline [expr {$off <= $plan_tolerance}] \
-  [format "die %.3f x %.3f um against the plan's %.1f x %.1f um" {*}$die_size {*}$plan_size]
+set die_actual [list [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]]
+set die_exact 1
+foreach actual [list [$die dx] [$die dy]] planned $die_size {
+  if {abs($actual - [ord::microns_to_dbu $planned]) > $grid} {
+    set die_exact 0
+  }
+}
+result outline [expr {$die_exact && ![llength $off_grid] && [$die xMin] == 0 && [$die yMin] == 0}] \
+  [format "die %.3f x %.3f um against the fixed %.3f x %.3f um, core %.3f x %.3f um%s" {*}$die_actual {*}$die_size \
+    [ord::dbu_to_microns [$core dx]] [ord::dbu_to_microns [$core dy]] \
+    [expr {[llength $off_grid] ? ", off the site or row grid: [join $off_grid {, }]" : " on the site and row grid"}]]
 
-# Utilization: the starting figure and the placed one
+# Utilization: the starting figure that the floorplan recorded, and the placed one
+set property [odb::dbDoubleProperty_find $block starting_utilization]
+lassign $starting_utilization low high
+if {$property eq "NULL"} {
+  result starting_utilization 0 "the floorplan recorded no starting utilization"
+} else {
+  set start [$property getValue]
+  result starting_utilization [expr {$start >= $low && $start <= $high}] \
+    [format "%.1f%% of the core for the scan netlist, %s to %s%% allowed" $start $low $high]
+}
 set cell_area 0
-set flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} continue
+  if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $cell_area / ([$core dx] * [$core dy])}]
-result starting_utilization [expr {$core_utilization == 58}] "floorplan sized at $core_utilization%"
-result placed_utilization [expr {$utilization <= 70.0}] [format "%.1f%% of the core, at most 70%%" $utilization]
+result placed_utilization [expr {$utilization <= 70.0}] [format "%.1f%% of the core without fill, at most 70%%" $utilization]
 
 # Keep-outs: no cell in the band between core and die, none on a blockage
 set outside 0
@@ -105,8 +127,15 @@ foreach blockage [$block getBlockages] {
 }
 result blockages [expr {$blocked == 0}] "[llength [$block getBlockages]] placement blockages, $blocked cells on them"
 
-# Pins: every signal pin on the south edge, on the pin layers, groups in order
+# Pins: every signal pin on the south edge, on the pin layers and their
+# tracks, groups in order
+set tracks {}
+foreach layer $pin_layers {
+  set track_grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  dict set tracks $layer [lrange [$track_grid getGridPatternX 0] 0 2]
+}
 set wrong {}
+set off_track {}
 set spans {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -121,6 +150,11 @@ foreach bterm [$block getBTerms] {
       set layer [[$box getTechLayer] getName]
       if {$layer ni $pin_layers || [$box yMin] != [$die yMin]} {
         lappend wrong "$name on $layer at ([microns [$box xMin]], [microns [$box yMin]])"
+      } else {
+        lassign [dict get $tracks $layer] origin count step
+        if {(([$box xMin] + [$box xMax]) / 2 - $origin) % $step} {
+          lappend off_track "$name at [microns [expr {([$box xMin] + [$box xMax]) / 2}]]"
+        }
       }
       set x [$box xMin]
       foreach {group patterns} $pin_groups {
@@ -140,6 +174,8 @@ foreach bterm [$block getBTerms] {
 }
 result pin_side [expr {![llength $wrong]}] \
   "signal pins on the south edge on [join $pin_layers { and }][expr {[llength $wrong] ? ", not: [lrange $wrong 0 9]" : ""}]"
+result pin_tracks [expr {![llength $off_track]}] \
+  "signal pins centred on their layer's tracks[expr {[llength $off_track] ? ", not: [lrange $off_track 0 9]" : ""}]"
 set order_ok 1
 set previous_high -1
 foreach group [dict keys $pin_groups] {
@@ -168,9 +204,31 @@ foreach inst [$block getInsts] {
 }
 result macro_orientation [expr {![llength $badly_turned]}] "$macros macros[expr {[llength $badly_turned] ? ", turned: $badly_turned" : ""}]"
 
-# Scan: every flop a scan flop on scan_en, in the package's number of chains
-# from scan_in to scan_out
-set enable [$block findNet scan_en]
+# Scan: every flop a scan flop on scan_en, directly or through the buffers
+# of its tree, in the package's number of chains from scan_in to scan_out
+proc from_scan_enable {net} {
+  global enable_nets
+  if {[dict exists $enable_nets $net]} {
+    return [dict get $enable_nets $net]
+  }
+  set found 0
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq "scan_en"} {
+      set found 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {$found || ![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {[string match BUF* [[$driver getMaster] getName]]} {
+      set input [[$driver findITerm A] getNet]
+      set found [expr {$input ne "NULL" && [from_scan_enable $input]}]
+    }
+  }
+  dict set enable_nets $net $found
+  return $found
+}
+set enable_nets {}
 set plain {}
 set total 0
 foreach inst [$block getInsts] {
@@ -181,7 +239,8 @@ foreach inst [$block getInsts] {
     continue
   }
   incr total
-  if {[[$inst findITerm SE] getNet] ne $enable} {
+  set net [[$inst findITerm SE] getNet]
+  if {$net eq "NULL" || ![from_scan_enable $net]} {
     lappend plain "[$inst getName] (SE)"
   }
 }

@@ -1,6 +1,8 @@
 # eis_tile clock tree
 
 source flow/common/setup.tcl
+source flow/common/report.tcl
+source flow/common/scan_order.tcl
 source flow/eis_tile/setup.tcl
 
 # Load the placement
@@ -10,11 +12,12 @@ read_constraints $sdc_file func
 set_wire_parasitics
 set_routing_layers -signal [join $route_layers -] -clock M4-[lindex $route_layers 1]
 set_dont_use $dont_use_cells
+unset_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
 
-# Build the tree
+# Build the tree of BUFx12 buffers
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
-  -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L
 global_connect
 detailed_placement
 
@@ -22,22 +25,40 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints $sdc_file func
 estimate_parasitics -placement
-report_stage_timing 4_1_tree
+report_stage 4_1_tree
+report_clock_tree 4_1_tree
 
-# Repair setup, then hold with a margin for the fast corner. The scan links
-# need most of the hold buffers, so the kit's delay cells, which the small
-# drives' ban would keep out, are freed for them.
-repair_timing -setup -skip_pin_swap
+# Restitch the chains so that neighbours share a clock leaf. Links between
+# leaves were most of the hold repair.
+order_scan_chains_by_clock 8 10.0
+estimate_parasitics -placement
+
+# Repair setup, then hold. Hold inside the tile reads 4 to 6 ps worse in
+# flat timing across the top than here, so the functional paths keep 8 ps.
+# The kit's delay cells, which the small drives' ban would keep out, are
+# freed for hold.
+repair_timing -setup -setup_margin 10 -skip_pin_swap
 unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+repair_timing -hold -hold_margin 8 -max_buffer_percent 40
+
+# Repair hold on the shift paths from each QN to the next SI with the scan
+# enable free. Sign-off holds it at 0 or 1 in each mode.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+repair_timing -hold -hold_margin 4 -max_buffer_percent 40
 global_connect
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-report_stage_timing 4_clock
-puts [format "4_clock: worst hold slack %.1f ps at the fast corner" [worst_slack -min -corner fast]]
+
+# Report the mode as sign-off sees it
+unset_path_exceptions -from [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_en]
+report_stage 4_clock
+report_clock_tree 4_clock
 
 # Check and save
 check_constrained
 check_supplies
+report_design_area
 save_stage 4_clock

@@ -1,9 +1,10 @@
 # eis_tile ECO round
 
 source flow/common/setup.tcl
+source flow/common/report.tcl
 source flow/eis_tile/setup.tcl
 
-# Load the frozen database and the change
+# Load the routed database, its extracted parasitics and the change
 set start $::env(ECO_START)
 set change $::env(ECO_SCRIPT)
 read_timing_views $macros
@@ -12,11 +13,21 @@ set ::clock_tree_built 1
 read_constraints $sdc_file func
 set_wire_parasitics
 set_dont_use $dont_use_cells
+unset_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
+unset_dont_use [get_lib_cells */HB*]
+set_routing_layers -signal [join $route_layers -] -clock M4-[lindex $route_layers 1]
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_eco_start.spef
+read_spef $build_dir/5_eco_start.spef
+report_stage eco_start
 
-# Lock every cell of the start, so that only new and resized cells move
+# Lock every cell of the start, so that only new and resized cells move,
+# and note where each one stands
 set block [ord::get_db_block]
 set held {}
+set before {}
 foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
@@ -24,6 +35,7 @@ foreach inst [$block getInsts] {
 }
 
 # Apply the change and legalize it
+global_route -start_incremental
 source $change
 global_connect
 detailed_placement
@@ -31,10 +43,48 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-estimate_parasitics -placement
-report_stage_timing eco_[file rootname [file tail $change]]
 
-# Check and save
+# Drop the wires of every net on a new, resized or moved cell
+set touched {}
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set rewired 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rewired
+  }
+}
+puts "eco: [dict size $touched] nets on changed cells, $rewired wires removed for rerouting"
+
+# Route the nets whose pins changed or moved, on fresh guides
+global_route -end_incremental -congestion_report_file $reports_dir/5_eco.congestion.rpt
+detailed_route -output_drc $reports_dir/5_eco.drc.rpt -verbose 1
+set violations 0
+if {[file exists $reports_dir/5_eco.drc.rpt]} {
+  set file [open $reports_dir/5_eco.drc.rpt]
+  set violations [llength [regexp -all -inline -line {^violation type} [read $file]]]
+  close $file
+}
+puts "5_eco: $violations routing violations"
+
+# Check and save before extraction, which drops the router's patches
 check_constrained
 check_supplies
 write_db $::env(ECO_OUT)
+
+# Time the result
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_eco.spef
+read_spef $build_dir/5_eco.spef
+report_stage 5_eco

@@ -14,17 +14,40 @@ read_constraints $sdc_file func
 # Swap flops for scan flops
 swap_scan_flops scan_en
 
-# Size the core from the scan netlist
-initialize_floorplan -utilization $core_utilization -aspect_ratio [expr {[lindex $plan_size 1] / [lindex $plan_size 0]}] \
-  -core_space $core_space -site asap7sc7p5t
-source $platform_dir/openRoad/make_tracks.tcl
-set die [[ord::get_db_block] getDieArea]
-set size [list [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]]
-puts [format "die %.3f x %.3f um, plan %.1f x %.1f um" {*}$size {*}$plan_size]
-foreach actual $size planned $plan_size {
-  if {abs($actual - $planned) > $plan_tolerance * $planned} {
-    puts "WARNING: the die is more than [expr {round($plan_tolerance * 100)}]% off the plan"
+# Fix the outline on the site and row grid
+set block [ord::get_db_block]
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite asap7sc7p5t]
+  if {$site ne "NULL"} break
+}
+set site_width [ord::dbu_to_microns [$site getWidth]]
+set row_height [ord::dbu_to_microns [$site getHeight]]
+lassign $die_size die_width die_height
+foreach {length unit} [list $die_width $site_width $die_height $row_height $core_space $site_width $core_space $row_height] {
+  if {abs($length / $unit - round($length / $unit)) > 1e-6} {
+    error "$length um is off the $unit um grid"
   }
+}
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_space $core_space [expr {$die_width - $core_space}] [expr {$die_height - $core_space}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Report the starting utilization of the scan netlist and keep it in the
+# database for the floorplan check
+set core [$block getCoreArea]
+set cell_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
+}
+set utilization [expr {100.0 * $cell_area / ([$core dx] * [$core dy])}]
+odb::dbDoubleProperty_create $block starting_utilization $utilization
+puts [format "die %.3f x %.3f um, core %.3f x %.3f um, starting utilization %.1f%%" $die_width $die_height \
+  [ord::dbu_to_microns [$core dx]] [ord::dbu_to_microns [$core dy]] $utilization]
+lassign $starting_utilization low high
+if {$utilization < $low || $utilization > $high} {
+  error "starting utilization is outside $low to $high%"
 }
 
 # Insert taps

@@ -1,12 +1,12 @@
 # eis_tile pins
 
-# Place one group's pins from x (um) eastward, alternating M3 and M5, each
-# on its layer's track
+# Place one group's pins from x (um) eastward, taking the pin layers in
+# turn, each pin on its layer's track
 proc place_pin_group {ports x pitch} {
   global pin_layers
   set slot 0
   foreach port $ports {
-    set layer [lindex $pin_layers [expr {$slot % 2}]]
+    set layer [lindex $pin_layers [expr {$slot % [llength $pin_layers]}]]
     set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
     lassign [$grid getGridPatternX 0] origin count step
     set at [ord::microns_to_dbu [expr {$x + $slot * $pitch}]]

@@ -4,6 +4,10 @@ TILE_DESIGN ?= designs/eis_tile.json
 TILE := build/eis_tile
 TILE_RTL := $(shell $(PYTHON) flow/common/design_files.py $(TILE_DESIGN))
 tile_env := BLOCK=eis_tile BUILD_DIR=$(TILE)
+
+# Every OpenROAD step of the tile runs on the same 7 threads, so that a
+# rerun repeats its result
+TILE_THREADS := 7
 common_tcl := flow/common/platform.tcl flow/common/setup.tcl
 tile_setup := $(common_tcl) flow/eis_tile/setup.tcl flow/eis_tile/eis_tile.sdc /opt/signoff/sdc.tcl
 
@@ -21,21 +25,81 @@ $(TILE)/2_floorplan.sum: FORCE
 
 $(TILE)/2_floorplan.odb: $(TILE)/1_synth.v $(TILE)/2_floorplan.sum
 	@$(run) eis_tile/2_floorplan $(TILE)/logs/2_floorplan.log \
-	  env $(tile_env) THREADS=$(THREADS) $(openroad_run) flow/eis_tile/floorplan.tcl
+	  env $(tile_env) THREADS=$(TILE_THREADS) $(openroad_run) flow/eis_tile/floorplan.tcl
+
+$(TILE)/3_1_global.sum: FORCE
+	@$(checksum) $@ $(tile_setup) flow/common/scan.tcl flow/eis_tile/slices.tcl flow/eis_tile/global_place.tcl
+
+$(TILE)/3_1_global.odb: $(TILE)/2_floorplan.odb $(TILE)/3_1_global.sum
+	@$(run) eis_tile/3_1_global $(TILE)/logs/3_1_global.log \
+	  env $(tile_env) THREADS=$(TILE_THREADS) $(openroad_run) flow/eis_tile/global_place.tcl
 
 $(TILE)/3_place.sum: FORCE
-	@$(checksum) $@ $(tile_setup) flow/common/scan.tcl flow/eis_tile/slices.tcl flow/eis_tile/place.tcl
+	@$(checksum) $@ $(tile_setup) flow/common/report.tcl flow/eis_tile/place.tcl
 
-$(TILE)/3_place.odb: $(TILE)/2_floorplan.odb $(TILE)/3_place.sum
+$(TILE)/3_place.odb: $(TILE)/3_1_global.odb $(TILE)/3_place.sum
 	@$(run) eis_tile/3_place $(TILE)/logs/3_place.log \
-	  env $(tile_env) THREADS=$(PLACE_THREADS) $(openroad_run) flow/eis_tile/place.tcl
+	  env $(tile_env) THREADS=$(TILE_THREADS) $(openroad_run) flow/eis_tile/place.tcl
 
 $(TILE)/4_clock.sum: FORCE
-	@$(checksum) $@ $(tile_setup) flow/eis_tile/clock.tcl
+	@$(checksum) $@ $(tile_setup) flow/common/report.tcl flow/common/scan_order.tcl flow/eis_tile/clock.tcl
 
 $(TILE)/4_clock.odb: $(TILE)/3_place.odb $(TILE)/4_clock.sum
 	@$(run) eis_tile/4_clock $(TILE)/logs/4_clock.log \
-	  env $(tile_env) THREADS=$(PLACE_THREADS) $(openroad_run) flow/eis_tile/clock.tcl
+	  env $(tile_env) THREADS=$(TILE_THREADS) $(openroad_run) flow/eis_tile/clock.tcl
+
+$(TILE)/5_1_global.sum: FORCE
+	@$(checksum) $@ $(tile_setup) flow/common/report.tcl flow/eis_tile/global_route.tcl
+
+$(TILE)/5_1_global.odb: $(TILE)/4_clock.odb $(TILE)/5_1_global.sum
+	@$(run) eis_tile/5_1_global $(TILE)/logs/5_1_global.log \
+	  env $(tile_env) THREADS=$(TILE_THREADS) $(openroad_run) flow/eis_tile/global_route.tcl
+
+# The routed tile's picture needs Qt, which runs here without a display
+$(TILE)/5_route.sum: FORCE
+	@$(checksum) $@ $(tile_setup) flow/common/report.tcl flow/eis_tile/route.tcl
+
+$(TILE)/5_route.odb: $(TILE)/5_1_global.odb $(TILE)/5_route.sum
+	@$(run) eis_tile/5_route $(TILE)/logs/5_route.log \
+	  env $(tile_env) THREADS=$(TILE_THREADS) QT_QPA_PLATFORM=offscreen $(openroad_run) flow/eis_tile/route.tcl
+
+# An ECO round starts from the routed tile when TILE_ECO names its change
+TILE_ECO ?=
+tile_routed := $(if $(TILE_ECO),$(TILE)/5_eco.odb,$(TILE)/5_route.odb)
+
+$(TILE)/5_eco.sum: FORCE
+	@$(checksum) $@ $(tile_setup) flow/common/report.tcl flow/eis_tile/eco.tcl $(TILE_ECO)
+
+$(TILE)/5_eco.odb: $(TILE)/5_route.odb $(TILE)/5_eco.sum
+	@$(run) eis_tile/5_eco $(TILE)/logs/5_eco.log \
+	  env $(tile_env) THREADS=$(TILE_THREADS) ECO_START=$(TILE)/5_route.odb ECO_SCRIPT=$(TILE_ECO) ECO_OUT=$@ \
+	  $(openroad_run) flow/eis_tile/eco.tcl
+
+$(TILE)/6_final.sum: FORCE
+	@$(checksum) $@ $(tile_setup) flow/common/report.tcl flow/eis_tile/final.tcl
+
+$(TILE)/6_final.odb: $(tile_routed) $(TILE)/6_final.sum
+	@$(run) eis_tile/6_final $(TILE)/logs/6_final.log \
+	  env $(tile_env) THREADS=$(TILE_THREADS) FINAL_SOURCE=$(tile_routed) $(openroad_run) flow/eis_tile/final.tcl
+
+$(TILE)/6_final.def $(TILE)/6_final.v $(TILE)/6_final.sdc: $(TILE)/6_final.odb
+
+# Stream the GDS with KLayout, the kit's cell layouts as instances and the
+# platform's layer map. The technology file finds its LEFs relative to the
+# DEF's real folder, so both are given by their real paths.
+asap7_dir := $(FLOW_HOME)/platforms/asap7
+asap7_lefs := $(asap7_dir)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(asap7_dir)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+asap7_gds := $(foreach vt,L R SL,$(asap7_dir)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TILE)/6_final.gds: $(TILE)/6_final.odb $(TILE)/6_final.def
+	@$(run) eis_tile/6_stream $(TILE)/logs/6_stream.log bash -c '\
+	  dir=$$(readlink -f $(TILE)) && \
+	  $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(asap7_dir)/KLayout/asap7.lyt \
+	    --output $$dir/klayout.lyt --lef-files $(asap7_lefs) --reference-dir $$dir && \
+	  klayout -zz -rd design_name=eis_tile -rd in_def=$$dir/6_final.def -rd in_files="$(asap7_gds)" \
+	    -rd seal_file= -rd out_file=$$dir/6_final.tmp.gds -rd tech_file=$$dir/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py'
+	@mv $(TILE)/6_final.tmp.gds $@
 
 # Abstract of the placed tile, for the top's synthesis and early checks
 TILE_ABSTRACT := $(TILE)/abstract
@@ -47,29 +111,66 @@ export EIS_TILE_LIB_FAST := $(TILE_ABSTRACT)/eis_tile_fast.lib
 $(TILE)/abstract.sum: FORCE
 	@$(checksum) $@ $(tile_setup) flow/eis_tile/abstract.tcl
 
+abstract_env = $(tile_env) THREADS=$(TILE_THREADS) ABSTRACT_SOURCE=$(TILE)/3_place.odb ABSTRACT_DIR=$(TILE_ABSTRACT) \
+  PARASITICS=estimated
+
 $(EIS_TILE_LEF): $(TILE)/3_place.odb $(TILE)/abstract.sum
 	@$(run) eis_tile/abstract_slow $(TILE)/logs/abstract_slow.log \
-	  env $(tile_env) THREADS=$(THREADS) CORNER=slow ABSTRACT_SOURCE=$(TILE)/3_place.odb $(openroad_run) flow/eis_tile/abstract.tcl
+	  env $(abstract_env) CORNER=slow $(openroad_run) flow/eis_tile/abstract.tcl
 	@$(run) eis_tile/abstract_typical $(TILE)/logs/abstract_typical.log \
-	  env $(tile_env) THREADS=$(THREADS) CORNER=typical ABSTRACT_SOURCE=$(TILE)/3_place.odb $(openroad_run) flow/eis_tile/abstract.tcl
+	  env $(abstract_env) CORNER=typical $(openroad_run) flow/eis_tile/abstract.tcl
 	@$(run) eis_tile/abstract_fast $(TILE)/logs/abstract_fast.log \
-	  env $(tile_env) THREADS=$(THREADS) CORNER=fast ABSTRACT_SOURCE=$(TILE)/3_place.odb $(openroad_run) flow/eis_tile/abstract.tcl
+	  env $(abstract_env) CORNER=fast $(openroad_run) flow/eis_tile/abstract.tcl
 
 $(EIS_TILE_LIB_SLOW) $(EIS_TILE_LIB_TYPICAL) $(EIS_TILE_LIB_FAST): $(EIS_TILE_LEF)
 
-.PHONY: tile-synth tile-floorplan tile-place tile-clock tile-abstract tile-checks tile-early
+# Hand-off views of the final tile. Each corner's Liberty is written in a
+# session of its own, on the routed tile's extracted parasitics.
+TILE_VIEWS := $(TILE)/views
+views_env = $(tile_env) THREADS=$(TILE_THREADS) ABSTRACT_SOURCE=$(TILE)/6_final.odb ABSTRACT_DIR=$(TILE_VIEWS) \
+  PARASITICS=extracted
+
+$(TILE_VIEWS)/eis_tile.lef: $(TILE)/6_final.odb $(TILE)/abstract.sum
+	@$(run) eis_tile/views_slow $(TILE)/logs/views_slow.log \
+	  env $(views_env) CORNER=slow $(openroad_run) flow/eis_tile/abstract.tcl
+	@$(run) eis_tile/views_typical $(TILE)/logs/views_typical.log \
+	  env $(views_env) CORNER=typical $(openroad_run) flow/eis_tile/abstract.tcl
+	@$(run) eis_tile/views_fast $(TILE)/logs/views_fast.log \
+	  env $(views_env) CORNER=fast $(openroad_run) flow/eis_tile/abstract.tcl
+
+$(foreach corner,slow typical fast,$(TILE_VIEWS)/eis_tile_$(corner).lib $(TILE_VIEWS)/eis_tile_$(corner).spef): \
+  $(TILE_VIEWS)/eis_tile.lef
+
+$(TILE_VIEWS)/eis_tile.%: $(TILE)/6_final.%
+	@mkdir -p $(TILE_VIEWS)
+	cp $< $@
+
+.PHONY: tile-synth tile-floorplan tile-place tile-clock tile-global tile-route tile-final tile-abstract tile-views
 tile-synth: $(TILE)/1_synth.v
 tile-floorplan: $(TILE)/2_floorplan.odb
 tile-place: $(TILE)/3_place.odb
 tile-clock: $(TILE)/4_clock.odb
+tile-global: $(TILE)/5_1_global.odb
+tile-route: $(TILE)/5_route.odb
+tile-final: $(TILE)/6_final.odb $(TILE)/6_final.gds
 tile-abstract: $(EIS_TILE_LEF)
+tile-views: $(TILE_VIEWS)/eis_tile.lef $(TILE_VIEWS)/eis_tile.v $(TILE_VIEWS)/eis_tile.sdc $(TILE_VIEWS)/eis_tile.gds
 
 # Project checks of the placed tile
+.PHONY: tile-checks tile-early
 tile-checks: $(TILE)/3_place.odb
 	@$(run) eis_tile/slice_check $(TILE)/logs/slice_check.log \
 	  env $(tile_env) CHECK_DATABASE=$(TILE)/3_place.odb $(openroad_run) flow/checks/slice_check.tcl
 	@$(run) eis_tile/floorplan_check $(TILE)/logs/floorplan_check.log \
 	  env $(tile_env) CHECK_DATABASE=$(TILE)/3_place.odb $(openroad_run) flow/checks/floorplan_check.tcl
+
+# The same checks of the final tile, after routing and any ECO
+.PHONY: tile-final-checks
+tile-final-checks: $(TILE)/6_final.odb
+	@$(run) eis_tile/slice_check_final $(TILE)/logs/slice_check_final.log \
+	  env $(tile_env) CHECK_DATABASE=$(TILE)/6_final.odb $(openroad_run) flow/checks/slice_check.tcl
+	@$(run) eis_tile/floorplan_check_final $(TILE)/logs/floorplan_check_final.log \
+	  env $(tile_env) CHECK_DATABASE=$(TILE)/6_final.odb $(openroad_run) flow/checks/floorplan_check.tcl
 
 tile-early: $(TILE)/3_place.odb
 	$(SIGNOFF) run signoff/eis_tile.toml --early $(TILE)/3_place.odb -j $(THREADS)

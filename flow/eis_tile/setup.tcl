@@ -3,16 +3,19 @@
 set sdc_file flow/eis_tile/eis_tile.sdc
 set macros {}
 
-# Floorplan. The plan's outline is 88 x 86 um at 58% utilization, and the
-# top's floorplan is built around it.
-set plan_size {88.0 86.0}
-set plan_tolerance 0.05
-set core_utilization 58
+# Floorplan. The outline is fixed on the site and row grid, 2056 sites by
+# 444 rows, so that the top can be built around it: four tiles, a 30 um west
+# column and three 6 um channels give a 492 x 328 um top (3:2). The core
+# keeps the 58% starting utilization of the scan netlist.
+set die_size {111.024 119.880}
 set core_space 1.08
+set starting_utilization {55 61}
 set tap_distance 25
 
-# Pins, west to east along the south edge in the order of the spine below
-set pin_layers {M3 M5}
+# Pins, west to east along the south edge in the order of the spine below.
+# They sit on M5 alone, three tracks apart: a tile turned R180 in the top
+# can't bring M3 and M5 pins onto the top's tracks at once.
+set pin_layers {M5}
 set pin_pitch 0.144
 set pin_groups {
   cache     {rf_* fd_* rd_*}
@@ -21,6 +24,7 @@ set pin_groups {
   control   {tile_id* clk rst_n ctl_*}
   scan      {scan_*}
 }
+
 # The cache group sits over its bank pair, whose channel lies a quarter of
 # the column from its west end; the other groups share the east half.
 set cache_pin_centre 0.25

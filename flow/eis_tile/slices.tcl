@@ -106,6 +106,16 @@ proc slice_stages {instance source} {
   return $stage
 }
 
+# Room kept for a slice flop: the width of its largest drive, so that
+# repair can size it up in place without moving it out of its column
+proc slice_room {master} {
+  set largest [[ord::get_db] findMaster [regsub {x[0-9]+_} [$master getName] x4_]]
+  if {$largest eq "NULL"} {
+    return [$master getWidth]
+  }
+  return [expr {max([$master getWidth], [$largest getWidth])}]
+}
+
 # Place every slice register of the regions in its bit column, stages folded
 # so that the data flow leaves the pin edge and returns to it
 proc place_slices {} {
@@ -156,7 +166,7 @@ proc place_slices {} {
     foreach entry $order {
       lassign $entry bit fold register inst
       lassign [slice_column_box $region $bit $columns] x0 y0 x1 y1
-      set width [[$inst getMaster] getWidth]
+      set width [slice_room [$inst getMaster]]
       set first [expr {($y0 - $core_y + $row_height - 1) / $row_height}]
       set last [expr {($y1 - $core_y) / $row_height - 1}]
       set band [expr {$first + ($last - $first + 1) * $fold / $positions}]

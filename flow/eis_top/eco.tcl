@@ -2,40 +2,96 @@
 
 source flow/common/setup.tcl
 source flow/eis_top/setup.tcl
+source flow/eis_top/scan.tcl
 
-# Load the frozen database and the change
-set start $::env(ECO_START)
-set change $::env(ECO_SCRIPT)
+# Load the routed database
 read_top_timing_views
-read_db $start
+read_db $build_dir/5_route.odb
 set ::clock_tree_built 1
 read_constraints $sdc_file func
-set_wire_parasitics
 set_dont_use $dont_use_cells
+set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+set signal_layers [join $route_layers -]
+set_routing_layers -signal $signal_layers -clock M4-[lindex $route_layers 1]
 
-# Lock every cell of the start, so that only new and resized cells move
-set block [ord::get_db_block]
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+# Extract the routed wires, one set of rules for every corner
+define_process_corner -ext_model_index 0 X
+proc extract_routed {spef} {
+  global platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
   }
 }
+extract_routed $build_dir/5_route.spef
+report_stage_timing 5_eco_start
+set setup_slack [worst_slack -max -corner slow]
+set hold_slack [worst_slack -min -corner fast]
+puts [format "5_eco_start: worst hold slack %.1f ps at the fast corner" $hold_slack]
 
-# Apply the change and legalize it
-source $change
-global_connect
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
+# Repair only where the extracted timing misses
+if {$setup_slack < 0 || $hold_slack < 0} {
+  set block [ord::get_db_block]
+
+  # Note each cell's master and place, and lock every placed cell, so that
+  # only new and resized cells move
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+
+  # Repair on the extracted parasitics
+  global_route -start_incremental
+  if {$setup_slack < 0} {
+    repair_timing -setup -skip_pin_swap
+  }
+  repair_timing -hold -hold_margin 5
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  global_connect
+  check_placement -verbose
+
+  # Rip up the wires of every net on a new, resized or moved cell, then route
+  # them again
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $changed] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO: [dict size $changed] nets rerouted"
+  global_route -end_incremental -congestion_report_file $reports_dir/5_eco_congestion.rpt
+  detailed_route -bottom_routing_layer [lindex $route_layers 0] -top_routing_layer [lindex $route_layers 1] \
+    -output_drc $reports_dir/5_eco_drc.rpt -verbose 1
+  if {![design_is_routed]} {
+    error "some nets are not routed after the ECO"
+  }
+  extract_routed $build_dir/5_eco.spef
 }
-check_placement -verbose
-estimate_parasitics -placement
-report_stage_timing eco_[file rootname [file tail $change]]
+report_stage_timing 5_eco
+puts [format "5_eco: worst hold slack %.1f ps at the fast corner" [worst_slack -min -corner fast]]
 
 # Check and save
-check_constrained
 check_supplies
-check_macros
-write_db $::env(ECO_OUT)
+save_stage 5_eco

@@ -17,8 +17,10 @@ set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 # Place globally, driven by timing, with the through-bus stages fenced
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
-# Stitch the top's own scan chains by location
+# Stitch the scan chains by location, through the tiles, and buffer the
+# scan enable
 stitch_top_chains
+buffer_scan_enable $max_fanout
 check_constrained
 save_stage 3_1_global
 estimate_parasitics -placement
@@ -27,6 +29,10 @@ report_stage_timing 3_1_global
 # Buffer ports and repair slew, capacitance and fanout
 buffer_ports
 repair_design
+estimate_parasitics -placement
+
+# Repair setup on the placement's wire estimate
+repair_timing -setup -skip_pin_swap
 global_connect
 estimate_parasitics -placement
 report_stage_timing 3_2_repair
@@ -54,7 +60,7 @@ report_stage_timing 3_place
 puts [format "3_place: worst hold slack %.1f ps at the fast corner" [worst_slack -min -corner fast]]
 source flow/eis_top/report_regions.tcl
 save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $build_dir/eis_top_place.png
+  $reports_dir/eis_top_place.png
 
 # Check and save
 check_constrained

@@ -3,13 +3,32 @@
 TOP_DESIGN ?= designs/eis_top.json
 TOP := build/eis_top
 
-# The tile is a black box here, timed by its abstract, so its own RTL stays out
+# Every OpenROAD step of the top runs on the same 6 threads, so that a rerun
+# repeats its result
+TOP_THREADS := 6
+
+# The tile is a black box here, timed by its views, so its own RTL stays out
 TOP_RTL := $(filter-out rtl/tile/eis_tile.sv,$(shell $(PYTHON) flow/common/design_files.py $(TOP_DESIGN)))
 top_env := BLOCK=eis_top BUILD_DIR=$(TOP)
-top_setup := $(common_tcl) flow/eis_top/setup.tcl flow/eis_top/eis_top.func.sdc /opt/signoff/sdc.tcl
-top_views := $(EIS_TILE_LEF) $(EIS_TILE_LIB_SLOW) $(EIS_TILE_LIB_FAST)
+top_setup := $(common_tcl) flow/eis_top/setup.tcl flow/eis_top/eis_top.func.sdc flow/eis_top/eis_top.shift.sdc /opt/signoff/sdc.tcl
 
-$(TOP)/1_synth.sum: $(top_views) FORCE
+# Tile views. Synthesis reads the placed tile's abstract, so that CI never
+# routes the tile. The floorplan and every later stage read the views named
+# by TOP_TILE_VIEWS: the routed tile's by default, or the abstract's with
+# TOP_TILE_VIEWS=build/eis_tile/abstract for an early run.
+TOP_TILE_VIEWS ?= build/eis_tile/views
+top_tile_lef := $(TOP_TILE_VIEWS)/eis_tile.lef
+top_tile_libs := $(foreach corner,slow typical fast,$(TOP_TILE_VIEWS)/eis_tile_$(corner).lib)
+top_tile_gds := $(TOP_TILE_VIEWS)/eis_tile.gds
+top_views := $(top_tile_lef) $(top_tile_libs)
+top_flow_env := $(top_env) THREADS=$(TOP_THREADS) \
+  EIS_TILE_LEF=$(top_tile_lef) \
+  EIS_TILE_LIB_SLOW=$(TOP_TILE_VIEWS)/eis_tile_slow.lib \
+  EIS_TILE_LIB_TYPICAL=$(TOP_TILE_VIEWS)/eis_tile_typical.lib \
+  EIS_TILE_LIB_FAST=$(TOP_TILE_VIEWS)/eis_tile_fast.lib
+
+# Synthesis
+$(TOP)/1_synth.sum: $(EIS_TILE_LIB_SLOW) FORCE
 	@$(checksum) $@ $(TOP_DESIGN) $(TOP_RTL) $(EIS_TILE_LIB_SLOW) flow/common/platform.tcl flow/common/synth.tcl flow/eis_top/synth.tcl
 
 $(TOP)/1_synth.v: $(TOP)/1_synth.sum
@@ -18,35 +37,94 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.sum
 	@mv $@.tmp $@
 	@grep -E ' cells$$|Chip area' $(TOP)/reports/synth_stat.txt
 
+# Floorplan, macros, pins, fences and power grid
 $(TOP)/2_floorplan.sum: $(top_views) FORCE
 	@$(checksum) $@ $(top_setup) $(top_views) flow/common/scan.tcl flow/eis_top/floorplan.tcl flow/eis_top/macros.tcl \
 	  flow/eis_top/pins.tcl flow/eis_top/fences.tcl flow/eis_top/pdn.tcl
 
 $(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(TOP)/2_floorplan.sum
 	@$(run) eis_top/2_floorplan $(TOP)/logs/2_floorplan.log \
-	  env $(top_env) THREADS=$(THREADS) $(openroad_run) flow/eis_top/floorplan.tcl
+	  env $(top_flow_env) $(openroad_run) flow/eis_top/floorplan.tcl
 
+# Placement with scan stitching. The layout picture needs Qt, which runs
+# here without a display.
 $(TOP)/3_place.sum: $(top_views) FORCE
 	@$(checksum) $@ $(top_setup) $(top_views) flow/common/scan.tcl flow/eis_top/scan.tcl flow/eis_top/place.tcl \
 	  flow/eis_top/report_regions.tcl
 
-# The layout picture needs Qt, which runs here without a display
 $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(TOP)/3_place.sum
 	@$(run) eis_top/3_place $(TOP)/logs/3_place.log \
-	  env $(top_env) THREADS=$(PLACE_THREADS) QT_QPA_PLATFORM=offscreen $(openroad_run) flow/eis_top/place.tcl
+	  env $(top_flow_env) QT_QPA_PLATFORM=offscreen $(openroad_run) flow/eis_top/place.tcl
 
+# Clock tree and timing repair
 $(TOP)/4_clock.sum: $(top_views) FORCE
-	@$(checksum) $@ $(top_setup) $(top_views) flow/eis_top/clock.tcl
+	@$(checksum) $@ $(top_setup) $(top_views) flow/eis_top/scan.tcl flow/eis_top/scan_check.tcl flow/eis_top/clock.tcl flow/eis_top/clock_tree.tcl
 
 $(TOP)/4_clock.odb: $(TOP)/3_place.odb $(TOP)/4_clock.sum
 	@$(run) eis_top/4_clock $(TOP)/logs/4_clock.log \
-	  env $(top_env) THREADS=$(PLACE_THREADS) $(openroad_run) flow/eis_top/clock.tcl
+	  env $(top_flow_env) $(openroad_run) flow/eis_top/clock.tcl
 
-.PHONY: top-synth top-floorplan top-place top-clock top-early clean-top
+# Global and detailed routing
+$(TOP)/5_route.sum: $(top_views) FORCE
+	@$(checksum) $@ $(top_setup) $(top_views) flow/eis_top/scan.tcl flow/eis_top/clock_tree.tcl flow/eis_top/route.tcl
+
+$(TOP)/5_route.odb: $(TOP)/4_clock.odb $(TOP)/5_route.sum
+	@$(run) eis_top/5_route $(TOP)/logs/5_route.log \
+	  env $(top_flow_env) $(openroad_run) flow/eis_top/route.tcl
+
+# ECO round on the routed database, timed with extracted parasitics
+$(TOP)/5_eco.sum: $(top_views) FORCE
+	@$(checksum) $@ $(top_setup) $(top_views) flow/eis_top/scan.tcl flow/eis_top/eco.tcl
+
+$(TOP)/5_eco.odb: $(TOP)/5_route.odb $(TOP)/5_eco.sum
+	@$(run) eis_top/5_eco $(TOP)/logs/5_eco.log \
+	  env $(top_flow_env) $(openroad_run) flow/eis_top/eco.tcl
+
+top_sram_lefs := $(foreach name,fakeram_256x64 fakeram7_128x64,$(FLOW_HOME)/platforms/asap7/lef/$(name).lef)
+
+# Fill, final database, netlist, DEF and GDS with the tile's layout merged
+$(TOP)/6_final.sum: $(top_views) $(top_tile_gds) FORCE
+	@$(checksum) $@ $(top_setup) $(top_views) $(top_tile_gds) flow/eis_top/scan.tcl flow/eis_top/scan_check.tcl flow/eis_top/final.tcl flow/eis_top/clock_tree.tcl flow/eis_top/stream.py
+
+$(TOP)/6_final.odb: $(TOP)/5_eco.odb $(TOP)/6_final.sum
+	@$(run) eis_top/6_final $(TOP)/logs/6_final.log \
+	  env $(top_flow_env) $(openroad_run) flow/eis_top/final.tcl
+	@$(run) eis_top/6_stream $(TOP)/logs/6_stream.log \
+	  klayout -b -zz -r flow/eis_top/stream.py \
+	    -rd design_def=$(TOP)/6_final.def -rd top=eis_top -rd gds_out=$(TOP)/6_final.gds.tmp \
+	    -rd lefs="$(top_tile_lef) $(top_sram_lefs)" -rd gds_in="$(top_tile_gds)"
+	@mv $(TOP)/6_final.gds.tmp $(TOP)/6_final.gds
+
+$(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/6_final.def $(TOP)/6_final.sdc: $(TOP)/6_final.odb
+
+# Hand-off views: each timing view and its parasitics in a session of one
+# corner
+TOP_VIEWS := $(TOP)/views
+top_handoff := $(TOP_VIEWS)/eis_top.gds $(TOP_VIEWS)/eis_top.lef $(TOP_VIEWS)/eis_top.v $(TOP_VIEWS)/eis_top.sdc \
+  $(foreach corner,slow typical fast,$(TOP_VIEWS)/eis_top_$(corner).lib $(TOP_VIEWS)/eis_top_$(corner).spef)
+
+$(TOP)/views.sum: $(top_views) FORCE
+	@$(checksum) $@ $(top_setup) $(top_views) flow/eis_top/views.tcl
+
+$(TOP_VIEWS)/eis_top.lef: $(TOP)/6_final.odb $(TOP)/views.sum
+	@mkdir -p $(TOP_VIEWS)
+	@for corner in slow typical fast; do \
+	  $(run) eis_top/views_$$corner $(TOP)/logs/views_$$corner.log \
+	    env $(top_flow_env) CORNER=$$corner $(openroad_run) flow/eis_top/views.tcl || exit 1; \
+	done
+	@cp $(TOP)/6_final.gds $(TOP_VIEWS)/eis_top.gds
+
+$(filter-out $(TOP_VIEWS)/eis_top.lef,$(top_handoff)): $(TOP_VIEWS)/eis_top.lef
+
+.PHONY: top-synth top-floorplan top-place top-clock top-route top-eco top-final top-views top-early clean-top
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-place: $(TOP)/3_place.odb
 top-clock: $(TOP)/4_clock.odb
+top-route: $(TOP)/5_route.odb
+top-eco: $(TOP)/5_eco.odb
+top-final: $(TOP)/6_final.odb
+top-views: $(top_handoff)
 
 # The top's constraints against its synthesized netlist
 top-early: $(TOP)/1_synth.v

@@ -5,9 +5,12 @@ set macros [list \
   [dict create lef [asap7_macro_lef fakeram_256x64] lib [asap7_macro_lib fakeram_256x64]] \
   [dict create lef [asap7_macro_lef fakeram7_128x64] lib [asap7_macro_lib fakeram7_128x64]]]
 
-# Tile abstract from the tile's own flow, with one Liberty view per corner
+# Tile views from the tile's own flow, with one Liberty view per corner
 set tile_lef $::env(EIS_TILE_LEF)
 set tile_libs [dict create slow $::env(EIS_TILE_LIB_SLOW) fast $::env(EIS_TILE_LIB_FAST)]
+if {[info exists ::env(EIS_TILE_LIB_TYPICAL)]} {
+  dict set tile_libs typical $::env(EIS_TILE_LIB_TYPICAL)
+}
 
 # Floorplan. The die is built around the tile's outline: a west column for
 # the interface units, two rows of four tiles on the north and south edges,
@@ -27,12 +30,17 @@ set through_fence_width 12.0
 set place_density 0.50
 set route_layers {M2 M7}
 
-# Read the SRAMs' and the tile's timing views. The tile has a view for each
-# corner, which read_timing_views can't take.
-proc read_top_timing_views {} {
+# Fanout limit of the scan enable's buffer tree
+set max_fanout 24
+
+# Read the SRAMs' and the tile's timing views at the slow and fast corners,
+# or at the ones named. The tile has a view for each corner, which
+# read_timing_views can't take.
+proc read_top_timing_views {{corners {slow fast}}} {
   global macros tile_libs
-  read_timing_views $macros
-  dict for {corner lib} $tile_libs {
-    read_liberty -corner $corner $lib
+  read_timing_views $macros $corners
+  foreach corner $corners {
+    read_liberty -corner $corner [dict get $tile_libs $corner]
   }
 }
+

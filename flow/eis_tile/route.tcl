@@ -1,0 +1,37 @@
+# eis_tile detailed route
+
+source flow/common/setup.tcl
+source flow/common/report.tcl
+source flow/eis_tile/setup.tcl
+
+# Load the global routes
+read_timing_views $macros
+read_db $build_dir/5_1_global.odb
+set ::clock_tree_built 1
+read_constraints $sdc_file func
+set_routing_layers -signal [join $route_layers -] -clock M4-[lindex $route_layers 1]
+
+# Route on the global route's guides
+detailed_route -output_drc $reports_dir/5_route.drc.rpt -verbose 1
+set violations 0
+if {[file exists $reports_dir/5_route.drc.rpt]} {
+  set file [open $reports_dir/5_route.drc.rpt]
+  set violations [llength [regexp -all -inline -line {^violation type} [read $file]]]
+  close $file
+}
+puts "5_route: $violations routing violations"
+
+# Save before extraction, which drops the router's patches
+check_supplies
+save_stage 5_route
+
+# Time the routed tile on extracted parasitics
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_route.spef
+read_spef $build_dir/5_route.spef
+report_stage 5_route
+report_clock_tree 5_route
+
+# Save a picture of the routed tile, without the power grid
+save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $reports_dir/eis_tile_route.png

@@ -1,0 +1,43 @@
+# eis_top final database
+
+source flow/common/setup.tcl
+source flow/eis_top/setup.tcl
+source flow/eis_top/scan.tcl
+source flow/eis_top/scan_check.tcl
+
+# Load the routed and repaired database
+read_top_timing_views
+read_db $build_dir/5_eco.odb
+set ::clock_tree_built 1
+read_constraints $sdc_file func
+
+# Fill every gap in the rows. Filler cells carry no metal but the rails, so
+# they can go in after routing.
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+
+# Time the final layout with extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/6_final.spef
+}
+report_stage_timing 6_final
+puts [format "6_final: worst hold slack %.1f ps at the fast corner" [worst_slack -min -corner fast]]
+source flow/eis_top/clock_tree.tcl
+report_clock_tree 6_final
+
+# Check the chains, the supplies and the macros, and report the area
+check_scan_chains 9
+check_supplies
+check_macros
+report_design_area
+
+# Write the database, DEF, netlist and constraints. The netlist leaves out
+# taps and fill, which have no function.
+save_stage 6_final
+write_def $build_dir/6_final.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R} $build_dir/6_final.v
+write_sdc -no_timestamp $build_dir/6_final.sdc
