@@ -1,8 +1,10 @@
 Runs
 ====
 
-Each row is one flow run. Slack is setup at SS in ``func`` with 5% OCV and an
-ideal clock, hold at FF; both rest on estimated wire parasitics.
+Each row is one flow run. Slack is setup at SS in ``func`` with 5% OCV, hold
+at FF. Up to placement the clock is ideal; after the tree it is propagated.
+Every figure rests on wire parasitics estimated from placement or from the
+global route, and the top's on the tile's abstract, so all are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -67,3 +69,23 @@ ideal clock, hold at FF; both rest on estimated wire parasitics.
      - not routed
      - not recorded
      - ``eis_top_timing.rst``
+   * - tile-4
+     - eis_tile, 111.0 x 119.9 um
+     - global route
+     - 5.1
+     - 0
+     - -26.1
+     - 0
+     - not routed
+     - 8,187
+     - ``eis_tile_layout.rst``
+   * - top-3
+     - eis_top on the placed tile's abstract
+     - detailed placement; clock tree stopped
+     - -21.7
+     - -0.03
+     - -13.7
+     - not routed
+     - not routed
+     - not recorded
+     - ``eis_top_views.rst``

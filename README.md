@@ -8,50 +8,67 @@ macro at 1.125 GHz, built as eight identical `eis_tile` partitions and an
 `eis_top` with 17 SRAMs, the AXI4 and APB ports and the ISP-to-encoder
 through-bus.
 
-![eis_tile after placement](runs/pictures/eis_tile_place.png)
+![eis_top after placement](runs/pictures/eis_top_place.png)
 
-The picture shows `eis_tile` after detailed placement (`make tile-place`), pins
-along the south edge that faces the spine.
+The picture shows `eis_top` after detailed placement on the placed tile's
+abstract (run `top-3`): the west interface column with the gyro table, the
+north row of tiles, the spine with its 16 cache banks, and the south row of
+tiles turned R180.
 
-The design is **not signed off**. Both levels end at placement; clock trees,
-routing, GDS and the whole sign-off run are still to come, and
-`signoff/pending` lists every open item with its figure.
+The design is **not signed off**. The tile is placed, has its clock tree and
+is globally routed; the top is placed on the tile's abstract. Detailed
+routing, GDS, the hand-off views and the whole sign-off run of either level
+are not yet in the repository, and `signoff/pending` lists every open item
+with its figure.
+
+The RTL is frozen. Later RTL changes need a reason from a report, a review or
+a failing test. The top's outline at freeze is 492.156 x 327.780 um
+(161,320 um2) and the tile's 111.024 x 119.880 um.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 0.888 ns | tile placed WNS -4.8 ps, TNS -0.03 ns (ideal clock) | `runs/eis_tile_timing.rst` |
-| top placed timing | 0.888 ns | WNS -4.5 ps, TNS -0.01 ns, on a stand-in tile abstract; not yet run on the tile's own views | `runs/eis_top_timing.rst` |
+| core clock, SS 0.63 V 100 C, 5% OCV | 0.888 ns | tile after global route and repair: WNS +5.1 ps, hold -26.1 ps at FF on 5 endpoints (estimated) | `tile-4`, `runs/eis_tile_layout.rst` |
+| top placed timing | within 45 ps of 0.888 ns | WNS -21.7 ps, TNS -0.03 ns, hold -13.7 ps, on the tile's abstract (estimate) | `top-3`, `runs/eis_top_views.rst` |
 | throughput | at least 1.272 samples a cycle | 1.309 (`workload` bench run, 200-cycle read latency) | `signoff run --only bench` |
-| tile size | about 25,000 cells | 42,230 cells at `CYCLES_PER_SAMPLE` 4 | `runs/eis_tile_placement.rst` |
-| top's own logic | about 16,000 cells | 46,279 cells | `runs/eis_top_timing.rst` |
-| tile utilization at start | 58% | 58% at the floorplan, 59% placed | `make tile-checks` |
-| tile outline | about 88 x 86 um | 116.7 x 114.1 um | `runs/eis_tile_placement.rst` |
-| SLVT share | at most 32% of cells | 0% in the placed tile | `runs/eis_tile_placement.rst` |
-| cache read, uncontended | 7 cycles | held by assertions in the cache port and the tile | every bench run |
-| through-bus latency | exactly 2 cycles | held by an assertion and by the bench | every bench run |
-| channels between tiles | at most 12 um | 6 um in the top floorplan | `runs/eis_top_placement.rst` |
+| tile size | about 25,000 cells | 42,230 cells from synthesis at `CYCLES_PER_SAMPLE` 4, 46,164 after global routing | `tile-4` |
+| top's own logic | about 16,000 cells | 46,279 from synthesis, 51,553 placed | `top-3` |
+| tile utilization at start | 58% | 58.64% | `make check-utilization`, `runs/own_checks.rst` |
+| tile outline | fixed at RTL freeze | 111.024 x 119.880 um | `tile-4` |
+| top outline | about 3:2 | 492.156 x 327.780 um, 1.50 | `make check-outline` on `top-3` |
+| channels between tiles | at most 12 um | 6.000 um | `make check-channels` |
+| SLVT share | at most 32% of cells | tile 1.34%, top 0%, engine 1.18% (before routing) | `make check-slvt`, `runs/own_checks.rst` |
+| tile clock tree | 300 ps mean insertion, 44 ps skew | 341.3 ps and 49.0 ps at SS (missed), 190.7 ps and 26.8 ps at FF | `tile-4` |
+| top clock tree | 500 ps mean insertion, 44 ps skew | not built: 730.6 ps mean, 133 ps spread before hold repair stopped | `top-3` |
+| cache read, uncontended | at most 7 cycles | 7 cycles, every one of 4,541 reads | `make check-latency`, `runs/simulations.rst` |
+| through-bus latency | exactly 2 cycles | 2 cycles, 3,367 words | `make check-latency` |
+| scan chains | every flop on a chain | 8 tile chains of 1,413 or 1,414 flops; 9 top chains, none broken | `make sim-scan`, `runs/simulations.rst` |
+| coverage | 90% of lines and branches | top 100% and 99.87%, tile 100% and 100% | `signoff run --only coverage` |
 | static IR drop | 3% per rail (1% tile, 2% top) | not run | |
 
 `CYCLES_PER_SAMPLE` stays at 4. Values of 5 and 6 shrink the tile to about
-39,800 and 36,700 cells, which is still far above the plan, while the workload
-at 4 already gives only 1.309 samples a cycle against the 1.272 required. At 5
-the peak falls to 1.6 and at 6 to 1.33 samples a cycle before any refill
-stall, so neither can meet the throughput target.
+39,800 and 36,700 cells, which is still far above the first estimate, while
+the workload at 4 already gives only 1.309 samples a cycle against the 1.272
+required. At 5 the peak falls to 1.6 and at 6 to 1.33 samples a cycle before
+any refill stall, so neither can meet the throughput target.
 
 ## Using the repository
 
-The project needs the tools of this machine on `PATH`: `yosys` (with
-`read_slang`), `openroad`, `verilator`, `python3` with NumPy, OpenROAD-flow-
-scripts' ASAP7 platform in `$FLOW_HOME`, and the `signoff` command, which is the
-project's sign-off.
+The project needs these tools on `PATH`: `yosys` (with `read_slang`),
+`openroad` and `sta`, `verilator`, `iverilog`, `klayout`, `python3` with
+NumPy, OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME`, and the
+`signoff` command, which is the project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench at both levels, the tile through placement, the project's checks and the early sign-off at both levels |
-| `make tile-place` | the tile from RTL to a placed database in `build/eis_tile/` |
-| `make top-place` | the top's placement against the tile's abstract |
+| `make ci` | the test command: bench, mutants and coverage at both levels, the tile through placement, the project's checks and the early sign-off at both levels |
+| `make tile-place`, `tile-clock`, `tile-global` | the tile from RTL to a placed, clock-tree or globally routed database in `build/eis_tile/` |
+| `make tile-final`, `tile-views` | the routed tile, its GDS and its hand-off views |
+| `make top-place`, `top-final`, `top-views` | the same for the top, on the tile's views |
+| `make signoff` | both levels to GDS, `signoff run` on each, then every own check and simulation |
+| `make check-utilization`, `check-channels`, `check-outline`, `check-slvt`, `check-clocks`, `flat-timing` | the project's own checks of targets that the sign-off does not measure |
+| `make sim-scan`, `sim-fourstate`, `check-latency` | scan shift through every chain, the four-state reset simulation in Icarus, and the latency bench |
 | `python3 model/gen_cases.py` | rewrites the bench cases in `tests/cases/` from the reference model |
 | `python3 model/test_model.py` | the model's own test |
 | `tb/run_bench.sh basic workload` | bench runs without the sign-off, in Verilator |
