@@ -4,7 +4,7 @@ eis_top on the tile's own abstract
 This run (``top-3``) placed the top on the abstract of the placed tile
 (111.024 x 119.880 um, pins on M5) with ``make top-place
 TOP_TILE_VIEWS=build/eis_tile/abstract``, at 6 threads, and then tried the
-clock tree stage three times.
+clock tree stage four times.
 
 Floorplan
 ---------
@@ -69,19 +69,25 @@ placement. The top's own logic is 51,553 cells after placement, against
 Clock tree
 ----------
 
-None of the three tries of the clock tree stage finished. The last one
-stopped in hold repair:
+The first three tries of the clock tree stage stopped, the last in hold
+repair with RSZ-0060 (the buffer limit). The fourth finished, with the
+SRAMs' clock pins on the register tree:
 
 .. code-block:: text
 
-   4_1_tree: clk at 19621 register pins from 667.2 to 800.4 ps, mean 730.6 ps, spread 133.2 ps
-   4_1_tree: clk at 8 tile pins from 344.8 to 515.2 ps, mean 428.5 ps, spread 170.4 ps
-   4_1_tree: clk at 17 sram pins from 560.1 to 660.9 ps, mean 594.1 ps, spread 100.8 ps
-   4_1_tree: WNS -227.3 ps, TNS -22974.0 ps at the slow corner
-   [ERROR RSZ-0060] Max buffer count reached.
+   4_1_tree: WNS -226.7 ps, TNS -5097.2 ps at the slow corner
+   4_clock: WNS -9.4 ps, TNS -16.5 ps at the slow corner
+   4_clock: worst hold slack -103.9 ps at the fast corner
+   4_clock: clk at 19621 register pins from 667.2 to 800.3 ps, mean 730.3 ps, spread 133.0 ps
+   4_clock: clk at 8 tile pins from 344.8 to 515.2 ps, mean 428.5 ps, spread 170.4 ps
+   4_clock: clk at 17 sram pins from 772.0 to 852.9 ps, mean 816.9 ps, spread 80.9 ps
+   [INFO RSZ-0032] Inserted 25193 hold buffers.
 
-The tree's insertion at the top's registers (730.6 ps mean at SS) is well
-above the 500 ps target, and its 133 ps spread leaves hold repair more
-misses than its buffer budget allows. The tiles' pins are reached 170 ps
-apart, so their registers would arrive between 633.5 and 803.9 ps. The tree
-must be built shorter and flatter before routing is worth starting.
+Setup is nearly met, but hold is 103.9 ps short at FF after 25,193 hold
+buffers, and the tree misses its targets. The mean insertion at the top's
+registers is 730.3 ps against 500 ps, and their spread of 133 ps is three
+times the 44 ps allowed. The tiles' pins are reached 170 ps apart, so the
+tiles' registers arrive between 633.5 and 803.9 ps, not at the top's mean.
+The SRAMs are clocked 87 ps after the top's registers. The tree must be
+built shorter and flatter, with the tiles' pins balanced against the
+registers, before routing is worth starting, so the top was not routed.

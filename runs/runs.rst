@@ -89,3 +89,13 @@ global route, and the top's on the tile's abstract, so all are estimates.
      - not routed
      - not recorded
      - ``eis_top_views.rst``
+   * - top-4
+     - eis_top on the placed tile's abstract
+     - clock tree
+     - -9.4
+     - -0.02
+     - -103.9
+     - not routed
+     - not routed
+     - not recorded
+     - ``eis_top_views.rst``

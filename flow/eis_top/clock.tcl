@@ -72,12 +72,11 @@ detailed_placement
 # as sinks, without the depth of the branch below each one, so a gate with
 # a few hundred registers behind it clocks them up to 150 ps before a gate
 # with ten. Each early gate, and each leaf's registers on no gate, get a
-# chain of buffers in front, in two rounds, each measured again. Only the
-# new buffers are legalized, since moving the tree's own cells undoes the
-# balance.
+# chain of buffers in front. Only the new buffers are legalized, since
+# moving the tree's own cells undoes the balance.
 estimate_parasitics -placement
 set placed [placed_cells]
-balance_gated_branches 2
+balance_gated_branches
 legalize_new_cells $placed
 
 # Hang each tile where the tree arrives its insertion delay before the
@@ -98,9 +97,11 @@ report_stage_timing 4_1_tree
 report_clock_tree 4_1_tree
 
 # Repair setup, then hold with a margin for the fast corner and for the
-# SRAMs' typical-only views
+# SRAMs' typical-only views. Nearly every scan link needs a hold buffer, since
+# the scan flop's hold time at SI exceeds its fastest clock-to-output, so
+# the buffer allowance is raised above the default fifth of the cells.
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 15 -max_buffer_percent 50
 global_connect
 set locked [lock_clock_tree]
 detailed_placement

@@ -114,7 +114,7 @@ proc gate_of {inst} {
 
 # Group the registers by what can delay them: a clock gate's branch by the
 # gate's clock input, and the registers on no gate by their own pins on each
-# leaf net. Returns for each group its mean clk arrival, its size, the pins
+# leaf net. The SRAMs join as groups of one. Returns for each group its mean clk arrival, its size, the pins
 # that a delay buffer would drive and a place for it.
 proc branch_arrivals {} {
   sta::find_timing
@@ -130,6 +130,16 @@ proc branch_arrivals {} {
       dict lappend groups $key [list $arrival $pin [$inst getLocation]]
     } else {
       dict lappend groups [$gate getName] [list $arrival [sta::find_pin "[$gate getName]/CLK"] [$gate getLocation]]
+    }
+  }
+
+  # Each SRAM is a group of its own, weighted as one register
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} continue
+    set pin [sta::find_pin "[$inst getName]/clk"]
+    set arrival [slow_clock_arrival $pin]
+    if {$arrival ne ""} {
+      dict lappend groups "sram [$inst getName]" [list $arrival $pin [$inst getLocation]]
     }
   }
   set means {}
@@ -162,34 +172,36 @@ proc branch_target {means} {
 }
 
 # Bring every group up to the register-weighted 95th percentile of the
-# groups' mean arrivals, by a chain of buffers in front of its pins
-proc balance_gated_branches {rounds} {
-  set block [ord::get_db_block]
-  set step 15.0
-  set target ""
-  for {set round 1} {$round <= $rounds} {incr round} {
-    set means [branch_arrivals]
-    if {$target eq ""} {
-      set target [branch_target $means]
+# groups' mean arrivals, by a chain of hold buffers (about 55 ps each at the
+# slow corner) in front of its pins, ended by a BUFx2 for the remainder or,
+# in front of a group of registers, by a BUFx4 whose slew suits their
+# clock pins
+proc balance_gated_branches {} {
+  set means [branch_arrivals]
+  set target [branch_target $means]
+  set added 0
+  set groups 0
+  dict for {key entry} $means {
+    lassign $entry mean count pins location
+    set delay [expr {$target - $mean}]
+    if {$delay < 15.0} continue
+    set chain {}
+    set last [expr {[llength $pins] > 1 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+    set delay [expr {$delay - 18.0}]
+    for {} {$delay >= 45.0} {set delay [expr {$delay - 55.0}]} {
+      lappend chain HB4xp67_ASAP7_75t_L
     }
-    set added 0
-    set groups 0
-    dict for {key entry} $means {
-      lassign $entry mean count pins location
-      set buffers [expr {int(($target - $mean) / $step)}]
-      if {$buffers < 1} continue
-      for {set index 0} {$index < $buffers} {incr index} {
-        incr added
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pins \
-          -location [lmap value $location {ord::dbu_to_microns $value}] \
-          -buffer_name clock_delay_${round}_$added -net_name clock_delay_${round}_${added}_net
-      }
-      incr groups
+    lappend chain $last
+    foreach cell $chain {
+      incr added
+      insert_buffer -buffer_cell $cell -load_pins $pins \
+        -location [lmap value $location {ord::dbu_to_microns $value}] \
+        -buffer_name clock_delay_$added -net_name clock_delay_${added}_net
     }
-    estimate_parasitics -placement
-    puts [format "round %d: groups brought to %.1f ps, %d buffers before %d groups" $round $target $added $groups]
+    incr groups
   }
-  return $target
+  estimate_parasitics -placement
+  puts [format "groups brought to %.1f ps, %d buffers before %d groups" $target $added $groups]
 }
 
 # Lock the clock tree's own cells, the buffers, inverters and gates that
@@ -279,9 +291,10 @@ proc net_arrival {net} {
 }
 
 # Connect each tile's clock pin to the tree net whose arrival, with a wire
-# estimate of 0.25 ps/um to the pin, comes latest without passing the
-# registers' mean arrival less the tile's insertion delay. Buffers in front
-# of the pin then make up what is still early.
+# estimate of 0.25 ps/um to the pin, comes latest 40 ps ahead of the
+# registers' mean arrival less the tile's insertion delay, which leaves room
+# for the repeaters on the long wire. Buffers in front of the pin then make
+# up what is still early.
 proc hang_tiles {tiles} {
   set block [ord::get_db_block]
   sta::find_timing
@@ -306,7 +319,7 @@ proc hang_tiles {tiles} {
       set arrival [net_arrival $net]
       if {$arrival eq ""} continue
       set estimate [expr {$arrival + 0.25 * [ord::dbu_to_microns [driver_distance $net $pin]]}]
-      if {$estimate <= $target && ($best eq "" || $estimate > $best_arrival)} {
+      if {$estimate <= $target - 40.0 && ($best eq "" || $estimate > $best_arrival)} {
         set best $net
         set best_arrival $estimate
       }

@@ -49,7 +49,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   if {$setup_slack < 0} {
     repair_timing -setup -skip_pin_swap
   }
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 50
   detailed_placement
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {

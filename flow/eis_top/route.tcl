@@ -26,7 +26,7 @@ report_stage_timing 5_1_global
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 50
 global_connect
 set locked [lock_clock_tree]
 detailed_placement

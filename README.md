@@ -16,7 +16,8 @@ north row of tiles, the spine with its 16 cache banks, and the south row of
 tiles turned R180.
 
 The design is **not signed off**. The tile is placed, has its clock tree and
-is globally routed; the top is placed on the tile's abstract. Detailed
+is globally routed; the top is placed on the tile's abstract and has a clock
+tree that still misses hold. Detailed
 routing, GDS, the hand-off views and the whole sign-off run of either level
 are not yet in the repository, and `signoff/pending` lists every open item
 with its figure.
@@ -40,7 +41,7 @@ a failing test. The top's outline at freeze is 492.156 x 327.780 um
 | channels between tiles | at most 12 um | 6.000 um | `make check-channels` |
 | SLVT share | at most 32% of cells | tile 1.34%, top 0%, engine 1.18% (before routing) | `make check-slvt`, `runs/own_checks.rst` |
 | tile clock tree | 300 ps mean insertion, 44 ps skew | 341.3 ps and 49.0 ps at SS (missed), 190.7 ps and 26.8 ps at FF | `tile-4` |
-| top clock tree | 500 ps mean insertion, 44 ps skew | not built: 730.6 ps mean, 133 ps spread before hold repair stopped | `top-3` |
+| top clock tree | 500 ps mean insertion, 44 ps skew | 730.3 ps mean, 133 ps spread at SS (missed); after the tree WNS -9.4 ps, hold -103.9 ps at FF | `top-4`, `runs/eis_top_views.rst` |
 | cache read, uncontended | at most 7 cycles | 7 cycles, every one of 4,541 reads | `make check-latency`, `runs/simulations.rst` |
 | through-bus latency | exactly 2 cycles | 2 cycles, 3,367 words | `make check-latency` |
 | scan chains | every flop on a chain | 8 tile chains of 1,413 or 1,414 flops; 9 top chains, none broken | `make sim-scan`, `runs/simulations.rst` |
