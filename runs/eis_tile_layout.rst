@@ -75,6 +75,29 @@ run again twice before the one above. On the first of these the slice check
 failed, with 54 filter register bits up to 0.5 um outside their columns;
 on the placement above it is clean.
 
+Detailed routing
+----------------
+
+Detailed routing of this run was stopped by the end of the session during
+its fourth pass, after about 4.5 hours at 7 threads and up to 20 GB. Each
+pass took 1.1 to 1.6 hours, far longer than the tile's size would suggest.
+
+.. code-block:: text
+
+   pass 0: 23,221 violations, elapsed 1:07:26
+   pass 1:  4,806 violations, elapsed 1:37:07
+   pass 2:  4,143 violations, elapsed 1:33:37
+   583,800 vias, 376,363 um of wire
+
+Most of what remained was on M2 and M3: 822 end-of-line keep-outs and 128
+spacing misses on M2, 708 spacing misses on M3. A cell density map of the
+global-routed database, in 5 um bins, showed why. Global placement had
+packed a band below the north edge, where the coordinate pipeline's slice
+columns hold two flops a row, to 84 to 101%, and many bins in the middle
+to 75 to 95%, while a block at the east edge stayed empty. Global routing
+saw no overflow, because its capacity is counted per tile of the grid and
+not per pin.
+
 What is not done
 ----------------
 

@@ -14,10 +14,12 @@ set_routing_layers -signal [join $route_layers -] -clock M4-[lindex $route_layer
 set_dont_use $dont_use_cells
 unset_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
 
-# Build the tree of BUFx12 buffers
+# Build the tree of SLVT BUFx12 buffers. With LVT buffers the tree reached
+# 341 ps mean insertion and 49 ps skew at SS, over the specification's 300
+# and 44 ps. The few hundred buffers add little to the SLVT share.
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
-  -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L
+  -root_buf BUFx12_ASAP7_75t_SL -buf_list BUFx12_ASAP7_75t_SL
 global_connect
 detailed_placement
 

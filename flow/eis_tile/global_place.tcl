@@ -17,8 +17,11 @@ set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 # Place the slice registers
 place_slices
 
-# Place the rest, timing-driven
-global_placement -timing_driven -density $place_density
+# Place the rest, timing- and routability-driven. Without the routability
+# mode the placer left the east edge empty and packed the middle to 85%,
+# where detailed routing did not converge.
+set_global_routing_layer_adjustment [join $route_layers -] 0.25
+global_placement -timing_driven -routability_driven -density $place_density
 
 # Stitch the scan chains by location
 stitch_scan_chains 8

@@ -15,10 +15,13 @@ unset_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
 unset_dont_use [get_lib_cells */HB*]
 
 # Route signals on M2 to M6 and the clock on M4 to M6. M1 carries only the
-# cells' pins and the rails. A quarter of each layer is kept for the
-# detailed router, as in the kit's own flow.
+# cells' pins and the rails. M2 and M3 keep more room for the detailed
+# router than the kit's flat quarter: with a quarter, pin access on M2 and
+# M3 left 4,000 violations after three passes of detailed routing.
 set_routing_layers -signal [join $route_layers -] -clock M4-[lindex $route_layers 1]
-set_global_routing_layer_adjustment [join $route_layers -] 0.25
+set_global_routing_layer_adjustment M2 0.4
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-[lindex $route_layers 1] 0.2
 
 # Route, and stop on any overflow that remains
 proc route_globally {stage args} {

@@ -21,6 +21,10 @@ if {[file exists $reports_dir/5_route.drc.rpt]} {
 }
 puts "5_route: $violations routing violations"
 
+# Check antennas. The kit's technology LEF has no antenna rules, so this
+# finds nothing and no diodes are inserted.
+check_antennas -report_file $reports_dir/5_route.antennas.rpt
+
 # Save before extraction, which drops the router's patches
 check_supplies
 save_stage 5_route

@@ -139,6 +139,7 @@ proc place_slices {} {
     dict lappend busy [$box yMin] [list [$box xMin] [$box xMax]]
   }
 
+  set taken {}
   foreach region [dict keys $slice_regions] {
     set registers [slice_registers $region]
     set stages [slice_stages $region [dict get $slice_sources $region]]
@@ -162,7 +163,10 @@ proc place_slices {} {
     set order [lsort -integer -index 1 $order]
     set order [lsort -integer -index 0 $order]
 
-    # Place each flop in its column in the free row nearest to its stage's band
+    # Place each flop in its column in the free row nearest to its stage's
+    # band, one flop a row where the band has rows to spare. Two flops a
+    # row filled 70% of a column, and the logic packed around them broke
+    # detailed routing. The low bits, which every register has, take two.
     foreach entry $order {
       lassign $entry bit fold register inst
       lassign [slice_column_box $region $bit $columns] x0 y0 x1 y1
@@ -171,31 +175,35 @@ proc place_slices {} {
       set last [expr {($y1 - $core_y) / $row_height - 1}]
       set band [expr {$first + ($last - $first + 1) * $fold / $positions}]
       set placed 0
-      for {set step 0} {!$placed && $step <= 2 * ($last - $first + 1)} {incr step} {
-        set index [expr {$step % 2 ? $band - ($step + 1) / 2 : $band + $step / 2}]
-        if {$index < $first || $index > $last} continue
-        set y [expr {$core_y + $index * $row_height}]
-        if {![dict exists $rows $y]} continue
-        lassign [dict get $rows $y] row
-        set origin [lindex [$row getOrigin] 0]
-        set x [expr {$origin + (($x0 - $origin + $site_width - 1) / $site_width) * $site_width}]
-        while {$x + $width <= $x1} {
-          set free 1
-          foreach span [expr {[dict exists $busy $y] ? [dict get $busy $y] : {}}] {
-            lassign $span a b
-            if {$x < $b && $a < $x + $width} {
-              set free 0
-              set x [expr {$origin + (($b - $origin + $site_width - 1) / $site_width) * $site_width}]
+      foreach single {1 0} {
+        set reach [expr {$single ? 2 * max(4, ($last - $first + 1) / $positions) : 2 * ($last - $first + 1)}]
+        for {set step 0} {!$placed && $step <= $reach} {incr step} {
+          set index [expr {$step % 2 ? $band - ($step + 1) / 2 : $band + $step / 2}]
+          if {$index < $first || $index > $last} continue
+          set y [expr {$core_y + $index * $row_height}]
+          if {![dict exists $rows $y] || ($single && [dict exists $taken $region,$bit,$y])} continue
+          lassign [dict get $rows $y] row
+          set origin [lindex [$row getOrigin] 0]
+          set x [expr {$origin + (($x0 - $origin + $site_width - 1) / $site_width) * $site_width}]
+          while {$x + $width <= $x1} {
+            set free 1
+            foreach span [expr {[dict exists $busy $y] ? [dict get $busy $y] : {}}] {
+              lassign $span a b
+              if {$x < $b && $a < $x + $width} {
+                set free 0
+                set x [expr {$origin + (($b - $origin + $site_width - 1) / $site_width) * $site_width}]
+                break
+              }
+            }
+            if {$free} {
+              $inst setOrient [$row getOrient]
+              $inst setLocation $x $y
+              $inst setPlacementStatus FIRM
+              dict lappend busy $y [list $x [expr {$x + $width}]]
+              dict set taken $region,$bit,$y 1
+              set placed 1
               break
             }
-          }
-          if {$free} {
-            $inst setOrient [$row getOrient]
-            $inst setLocation $x $y
-            $inst setPlacementStatus FIRM
-            dict lappend busy $y [list $x [expr {$x + $width}]]
-            set placed 1
-            break
           }
         }
       }
