@@ -69,7 +69,7 @@ puts "eco: [dict size $touched] nets on changed cells, $rewired wires removed fo
 
 # Route the nets whose pins changed or moved, on fresh guides
 global_route -end_incremental -congestion_report_file $reports_dir/5_eco.congestion.rpt
-detailed_route -output_drc $reports_dir/5_eco.drc.rpt -verbose 1
+detailed_route -output_drc $reports_dir/5_eco.drc.rpt -verbose 1 -droute_end_iter 2
 set violations 0
 if {[file exists $reports_dir/5_eco.drc.rpt]} {
   set file [open $reports_dir/5_eco.drc.rpt]

@@ -8,6 +8,9 @@ tile_env := BLOCK=eis_tile BUILD_DIR=$(TILE)
 # Every OpenROAD step of the tile runs on the same 7 threads, so that a
 # rerun repeats its result
 TILE_THREADS := 7
+
+# Detailed routing and the ECO round, which take most of the run, get 8
+TILE_ROUTE_THREADS := 8
 common_tcl := flow/common/platform.tcl flow/common/setup.tcl
 tile_setup := $(common_tcl) flow/eis_tile/setup.tcl flow/eis_tile/eis_tile.sdc /opt/signoff/sdc.tcl
 
@@ -61,7 +64,7 @@ $(TILE)/5_route.sum: FORCE
 
 $(TILE)/5_route.odb: $(TILE)/5_1_global.odb $(TILE)/5_route.sum
 	@$(run) eis_tile/5_route $(TILE)/logs/5_route.log \
-	  env $(tile_env) THREADS=$(TILE_THREADS) QT_QPA_PLATFORM=offscreen $(openroad_run) flow/eis_tile/route.tcl
+	  env $(tile_env) THREADS=$(TILE_ROUTE_THREADS) QT_QPA_PLATFORM=offscreen $(openroad_run) flow/eis_tile/route.tcl
 
 # An ECO round starts from the routed tile when TILE_ECO names its change
 TILE_ECO ?=
@@ -72,7 +75,7 @@ $(TILE)/5_eco.sum: FORCE
 
 $(TILE)/5_eco.odb: $(TILE)/5_route.odb $(TILE)/5_eco.sum
 	@$(run) eis_tile/5_eco $(TILE)/logs/5_eco.log \
-	  env $(tile_env) THREADS=$(TILE_THREADS) ECO_START=$(TILE)/5_route.odb ECO_SCRIPT=$(TILE_ECO) ECO_OUT=$@ \
+	  env $(tile_env) THREADS=$(TILE_ROUTE_THREADS) ECO_START=$(TILE)/5_route.odb ECO_SCRIPT=$(TILE_ECO) ECO_OUT=$@ \
 	  $(openroad_run) flow/eis_tile/eco.tcl
 
 $(TILE)/6_final.sum: FORCE
