@@ -13,8 +13,10 @@ read_constraints $sdc_file func
 
 # Fill every row around the taps. Fill cells carry only the rails, so they
 # go in after routing. Decap cells are left out, since they could meet the
-# signal wires on M1.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# signal wires on M1. The filler placer wants fill of each Vt that stands
+# in the rows, or it stops with DPL-0050.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 check_supplies

@@ -12,8 +12,10 @@ set ::clock_tree_built 1
 read_constraints $sdc_file func
 
 # Fill every gap in the rows. Filler cells carry no metal but the rails, so
-# they can go in after routing.
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+# they can go in after routing. Fill of every Vt is offered, since the
+# filler placer stops with DPL-0050 when one Vt in the rows has none.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
