@@ -11,9 +11,10 @@ set ::clock_tree_built 1
 read_constraints $sdc_file func
 set_routing_layers -signal [join $route_layers -] -clock M4-[lindex $route_layers 1]
 
-# Route on the global route's guides, in two passes. At this density a pass
-# takes about an hour, and a third pass cut the violations by only a
-# seventh, so what is left goes to the ECO round and the open items.
+# Route on the global route's guides and stop after the third pass
+# (iteration 2). At this density a pass takes about an hour, and the third
+# removed only a fifth of what the second left, so what is left goes to the
+# open items.
 detailed_route -output_drc $reports_dir/5_route.drc.rpt -verbose 1 -droute_end_iter 2
 set violations 0
 if {[file exists $reports_dir/5_route.drc.rpt]} {

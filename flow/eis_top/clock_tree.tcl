@@ -114,7 +114,7 @@ proc gate_of {inst} {
 
 # Group the registers by what can delay them: a clock gate's branch by the
 # gate's clock input, and the registers on no gate by their own pins on each
-# leaf net. The SRAMs join as groups of one. Returns for each group its mean clk arrival, its size, the pins
+# leaf net. Returns for each group its mean clk arrival, its size, the pins
 # that a delay buffer would drive and a place for it.
 proc branch_arrivals {} {
   sta::find_timing
@@ -133,15 +133,6 @@ proc branch_arrivals {} {
     }
   }
 
-  # Each SRAM is a group of its own, weighted as one register
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match fakeram* [[$inst getMaster] getName]]} continue
-    set pin [sta::find_pin "[$inst getName]/clk"]
-    set arrival [slow_clock_arrival $pin]
-    if {$arrival ne ""} {
-      dict lappend groups "sram [$inst getName]" [list $arrival $pin [$inst getLocation]]
-    }
-  }
   set means {}
   dict for {key members} $groups {
     set arrivals [lmap member $members {lindex $member 0}]
@@ -152,8 +143,8 @@ proc branch_arrivals {} {
   return $means
 }
 
-# Register-weighted 95th percentile of the branches' mean arrivals
-proc branch_target {means} {
+# Register-weighted percentile of the branches' mean arrivals
+proc branch_target {means {fraction 0.95}} {
   set weighted {}
   dict for {key entry} $means {
     lassign $entry mean count
@@ -164,21 +155,23 @@ proc branch_target {means} {
   set seen 0
   foreach entry $weighted {
     incr seen [lindex $entry 1]
-    if {$seen >= 0.95 * $total} {
+    if {$seen >= $fraction * $total} {
       return [lindex $entry 0]
     }
   }
   return [lindex $weighted end 0]
 }
 
-# Bring every group up to the register-weighted 95th percentile of the
-# groups' mean arrivals, by a chain of hold buffers (about 55 ps each at the
-# slow corner) in front of its pins, ended by a BUFx2 for the remainder or,
-# in front of a group of registers, by a BUFx4 whose slew suits their
-# clock pins
-proc balance_gated_branches {} {
+# Bring every group up to the target, by default the register-weighted
+# 95th percentile of the groups' mean arrivals, by a chain of hold buffers
+# (about 55 ps each at the slow corner) in front of its pins, ended by a
+# BUFx2 for the remainder or, in front of a group of registers, by a BUFx4
+# whose slew suits their clock pins
+proc balance_gated_branches {{target ""}} {
   set means [branch_arrivals]
-  set target [branch_target $means]
+  if {$target eq ""} {
+    set target [branch_target $means]
+  }
   set added 0
   set groups 0
   dict for {key entry} $means {
@@ -251,16 +244,6 @@ proc tree_nets {root} {
   return $found
 }
 
-# Whether a net clocks registers directly
-proc drives_registers {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 # Manhattan distance in database units from a net's driver to a pin
 proc driver_distance {net pin} {
   set box [$pin getBBox]
@@ -291,10 +274,10 @@ proc net_arrival {net} {
 }
 
 # Connect each tile's clock pin to the tree net whose arrival, with a wire
-# estimate of 0.25 ps/um to the pin, comes latest 40 ps ahead of the
-# registers' mean arrival less the tile's insertion delay, which leaves room
-# for the repeaters on the long wire. Buffers in front of the pin then make
-# up what is still early.
+# estimate of 0.25 ps/um to the pin, comes latest 100 ps ahead of the
+# registers' mean arrival less the tile's insertion delay. The tap buffer
+# and the repeaters on the long wire took 55 to 165 ps more than the
+# estimate. Buffers in front of the pin then make up what is still early.
 proc hang_tiles {tiles} {
   set block [ord::get_db_block]
   sta::find_timing
@@ -315,20 +298,49 @@ proc hang_tiles {tiles} {
     set pin [$inst findITerm clk]
     set best ""
     set best_arrival 0
+    set earliest ""
+    set earliest_arrival 0
     foreach net [tree_nets [$block findNet $net_name]] {
+      if {[string match *_clock_tap_net [$net getName]]} continue
       set arrival [net_arrival $net]
       if {$arrival eq ""} continue
       set estimate [expr {$arrival + 0.25 * [ord::dbu_to_microns [driver_distance $net $pin]]}]
-      if {$estimate <= $target - 40.0 && ($best eq "" || $estimate > $best_arrival)} {
+      if {$estimate <= $target - 100.0 && ($best eq "" || $estimate > $best_arrival)} {
         set best $net
         set best_arrival $estimate
       }
+      if {$earliest eq "" || $estimate < $earliest_arrival} {
+        set earliest $net
+        set earliest_arrival $estimate
+      }
     }
+
+    # A tile that no net reaches in time takes the earliest, and is late
     if {$best eq ""} {
-      error "no tree net arrives early enough for $name"
+      if {$earliest eq ""} {
+        error "no tree net reaches $name"
+      }
+      puts [format "%s: no tree net arrives by %.1f ps, the earliest does at about %.1f ps" $name [expr {$target - 100.0}] $earliest_arrival]
+      set best $earliest
+      set best_arrival $earliest_arrival
     }
-    $pin connect $best
     puts [format "%-10s on %-28s aiming at %.1f ps, estimate %.1f ps" $name [$best getName] $target $best_arrival]
+
+    # Give the tile a buffer of its own at the tap, so that the repeaters of
+    # its long wire delay only the tile and not the registers below the tap
+    set driver [net_driver $best]
+    if {$driver eq ""} {
+      $pin connect $best
+      continue
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] ${name}_clock_tap]
+    set tap [odb::dbNet_create $block ${name}_clock_tap_net]
+    $tap setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $tap
+    $pin connect $tap
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
   }
 
   # Buffer the long wires out to the tiles
@@ -375,4 +387,351 @@ proc legalize_new_cells {placed} {
   global_connect
   detailed_placement
   unlock_cells $placed
+}
+
+# Whether a net drives register clock pins
+proc clocks_registers {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Whether a net clocks registers or the delay chains in front of them
+proc leaf_level {net} {
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {($pin eq "CLK" && [string match SDF* $master]) || ($pin eq "A" && [string match HB* $master])} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Whether a clock gate drives a net, through buffers
+proc is_gated {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![string match BUF* $master] && ![string match HB* $master]} {
+      return 0
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+# Hang each SRAM on an ungated leaf of the tree, a strong buffer's net that
+# clocks registers or feeds their delay chains, within 60 um of its clock
+# pin, the one whose arrival with a wire estimate of 0.15 ps/um comes
+# nearest to the lead before the registers' mean. After balancing, the
+# leaves that still clock registers all arrive at the target or later, so
+# the leaves in front of the delay chains are the early ones. The single
+# delay buffers are left out, since they slow down under the SRAM's 25 fF
+# clock pin. The SRAM's inputs need about 50 ps of hold, which an early
+# clock covers, and the read path gains the lead, while the address and
+# data registers sit beside the pins and need little.
+proc hang_srams {srams lead} {
+  set block [ord::get_db_block]
+  sta::find_timing
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      set arrival [slow_clock_arrival [sta::find_pin "[$inst getName]/CLK"]]
+      if {$arrival ne ""} {
+        lappend registers $arrival
+      }
+    }
+  }
+  set target [expr {[tcl::mathop::+ {*}$registers] / [llength $registers] - $lead}]
+  set leaves {}
+  foreach net [$block getNets] {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^BUFx(4|8|12)} [[$driver getMaster] getName]]} continue
+    if {[leaf_level $net] && ![is_gated $net]} {
+      set arrival [net_arrival $net]
+      if {$arrival ne ""} {
+        lappend leaves [list $net $arrival]
+      }
+    }
+  }
+  puts "[llength $leaves] ungated leaves of the tree"
+
+  # Without them, take every net of the tree below the SRAMs' old clock net
+  if {![llength $leaves]} {
+    foreach net [tree_nets [$block findNet [lindex $srams 0 1]]] {
+      set arrival [net_arrival $net]
+      if {[clocks_registers $net] && $arrival ne ""} {
+        lappend leaves [list $net $arrival]
+      }
+    }
+    puts "[llength $leaves] nets of the tree instead"
+  }
+  foreach entry $srams {
+    lassign $entry name net_name
+    set pin [[$block findInst $name] findITerm clk]
+    set best ""
+    set best_score 0
+    foreach leaf $leaves {
+      lassign $leaf net arrival
+      set distance [ord::dbu_to_microns [driver_distance $net $pin]]
+      set score [expr {abs($arrival + 0.15 * $distance - $target) + ($distance > 60.0 ? 1000.0 + $distance : 0.0)}]
+      if {$best eq "" || $score < $best_score} {
+        set best $net
+        set best_score $score
+      }
+    }
+    if {$best eq ""} {
+      error "no register tree leaf found for $name"
+    }
+    $pin connect $best
+    puts [format "%-34s on %-28s aiming at %.1f ps, %.1f ps off" $name [$best getName] $target $best_score]
+  }
+  estimate_parasitics -placement
+}
+
+# The input pins that a net reaches through buffers, each with the buffers
+# on the way, up to a depth of a few buffers
+proc scan_reach {net {depth 12}} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    lappend found [list $iterm {}]
+    if {$depth > 0 && [string match BUF* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        foreach entry [scan_reach $output [expr {$depth - 1}]] {
+          lassign $entry pin buffers
+          lappend found [list $pin [concat [list $inst] $buffers]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Load on a flop's scan output that leads to a pin: the pin itself or the
+# first buffer towards it. Also returns the buffers on the way.
+proc scan_link {flop target} {
+  set net [[$flop findITerm QN] getNet]
+  foreach entry [scan_reach $net] {
+    lassign $entry pin buffers
+    if {$pin eq $target} {
+      if {[llength $buffers]} {
+        return [list [[lindex $buffers 0] findITerm A] $buffers]
+      }
+      return [list $pin {}]
+    }
+  }
+  return {}
+}
+
+# Scan input of the element that follows a chain's last element, or the
+# port's driver input at the chain's end
+proc scan_target {element chain} {
+  lassign $element kind inst
+  switch $kind {
+    flop {return [$inst findITerm SI]}
+    latch {return [$inst findITerm D]}
+    tile {return [$inst findITerm "scan_in\[[lindex $element 2]\]"]}
+  }
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] findITerm A]
+    }
+  }
+  return ""
+}
+
+# Restitch each run of top flops in a chain so that the flops of one clock
+# leaf follow each other. Leaves keep the order in which the run first
+# reaches them, and flops keep their order within a leaf, so the chain's
+# route changes little. A link within a leaf needs no hold buffer, where a
+# link between leaves of different latency often does.
+proc order_top_chains_by_clock {chains} {
+  set block [ord::get_db_block]
+  set links 0
+  set before 0
+  set after 0
+  set removed {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+
+    # Walk the chain
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set elements {}
+    while {1} {
+      lassign [next_scan_element $net] kind inst next
+      if {$kind eq ""} break
+      if {$kind eq "tile"} {
+        foreach entry [scan_reach $net] {
+          set pin [lindex $entry 0]
+          if {[$pin getInst] eq $inst && [regexp {^scan_in\[(\d+)\]$} [[$pin getMTerm] getName] -> index]} break
+        }
+        lappend elements [list tile $inst $index]
+      } else {
+        lappend elements [list $kind $inst]
+      }
+      set net $next
+    }
+
+    # Cut it into runs of flops
+    set runs {}
+    set run {}
+    foreach element $elements {
+      if {[lindex $element 0] eq "flop"} {
+        lappend run [lindex $element 1]
+      } elseif {[llength $run]} {
+        lappend runs [list $run $element]
+        set run {}
+      }
+    }
+    if {[llength $run]} {
+      lappend runs [list $run ""]
+    }
+
+    foreach entry $runs {
+      lassign $entry flops next
+      if {[llength $flops] < 3} continue
+      set target [scan_target $next $chain]
+
+      # Group by leaf in order of first reach
+      set leaves {}
+      set previous ""
+      foreach flop $flops {
+        set leaf [[$flop findITerm CLK] getNet]
+        dict lappend leaves [$leaf getName] $flop
+        if {$previous ne "" && $leaf ne $previous} {
+          incr before
+        }
+        set previous $leaf
+      }
+      set order [clear_segment_end [concat {*}[dict values $leaves]]]
+      incr after [expr {[dict size $leaves] - 1}]
+
+      # Note the links to take down: the load towards the next element,
+      # and the buffers inside the run
+      lassign [scan_link [lindex $flops end] $target] exit_pin exit_buffers
+      if {$exit_pin eq ""} {
+        error "chain $chain: no link from [[lindex $flops end] getName] to the next element"
+      }
+      set input_net [[[lindex $flops 0] findITerm SI] getNet]
+      foreach flop [lrange $flops 1 end] {
+        set net [[$flop findITerm SI] getNet]
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend removed [$iterm getInst]
+          }
+        }
+      }
+
+      # Reconnect in the new order
+      foreach flop $flops {
+        [$flop findITerm SI] disconnect
+      }
+      set net $input_net
+      foreach flop $order {
+        [$flop findITerm SI] connect $net
+        set output [$flop findITerm QN]
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+          set net [odb::dbNet_create $block "[$flop getName]_scan"]
+          $output connect $net
+        }
+        incr links
+      }
+      $exit_pin disconnect
+      $exit_pin connect $net
+    }
+  }
+
+  # Remove the link buffers left driving nothing, last of a string first
+  set count 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    set kept {}
+    foreach inst $removed {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} {
+        lappend kept $inst
+        continue
+      }
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr count
+      set changed 1
+    }
+    set removed $kept
+  }
+  puts "restitched $links scan links by clock leaf: $before links between leaves before, $after after, $count link buffers removed"
+}
+
+# Driver instance of a net, or "" for a port or an undriven net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Move the clock input of each late clock gate up the tree, to the earliest
+# net that still brings its registers' mean to the target or later. The tree
+# builder balances each gate as one sink, without the subtree behind it, so
+# gates with a few hundred registers clock them up to 100 ps after the
+# ungated leaves. Returns the number of gates moved.
+proc advance_gated_branches {target} {
+  set block [ord::get_db_block]
+  set means [branch_arrivals]
+  set moved 0
+  dict for {key entry} $means {
+    lassign $entry mean count pins
+    if {[string match "leaf *" $key] || $mean < $target + 10.0} continue
+    set gate [$block findInst $key]
+    set clock_pin [$gate findITerm CLK]
+    set net [$clock_pin getNet]
+    set base [net_arrival $net]
+    if {$base eq ""} continue
+    set best ""
+    set best_mean $mean
+    for {set level 0} {$level < 5} {incr level} {
+      set driver [net_driver $net]
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+      set net [[$driver findITerm A] getNet]
+      set arrival [net_arrival $net]
+      if {$arrival eq ""} break
+      set distance [ord::dbu_to_microns [driver_distance $net $clock_pin]]
+      set estimate [expr {$mean - $base + $arrival + 0.25 * $distance}]
+      if {$estimate < $target - 10.0 || $distance > 80.0} break
+      set best $net
+      set best_mean $estimate
+    }
+    if {$best eq ""} continue
+    $clock_pin disconnect
+    $clock_pin connect $best
+    incr moved
+    puts [format "%-50s %4d registers from %.1f to about %.1f ps on %s" $key $count $mean $best_mean [$best getName]]
+  }
+  estimate_parasitics -placement
+  return $moved
 }

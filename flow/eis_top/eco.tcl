@@ -30,8 +30,18 @@ set setup_slack [worst_slack -max -corner slow]
 set hold_slack [worst_slack -min -corner fast]
 puts [format "5_eco_start: worst hold slack %.1f ps at the fast corner" $hold_slack]
 
-# Repair only where the extracted timing misses
-if {$setup_slack < 0 || $hold_slack < 0} {
+# Repair only where the extracted timing misses, and only on a clean
+# route. Detailed routing after the repair would rework every marker that
+# the route still has, which takes longer than the route itself.
+set markers 0
+if {[file exists $reports_dir/5_route_drc.rpt]} {
+  set file [open $reports_dir/5_route_drc.rpt]
+  set markers [regexp -all -line {^violation type} [read $file]]
+  close $file
+}
+if {$markers} {
+  puts "5_eco: no repair, the route still has $markers markers"
+} elseif {$setup_slack < 0 || $hold_slack < 0} {
   set block [ord::get_db_block]
 
   # Note each cell's master and place, and lock every placed cell, so that
@@ -44,13 +54,20 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     }
   }
 
-  # Repair on the extracted parasitics
+  # Repair on the extracted parasitics. Repair legalizes by itself and can
+  # stop with DPL-0036 on a buffer that it put over a tile, so its changes
+  # are legalized again here with a longer reach.
   global_route -start_incremental
+  set steps {{repair_timing -hold -hold_margin 5 -max_buffer_percent 50}}
   if {$setup_slack < 0} {
-    repair_timing -setup -skip_pin_swap
+    set steps [linsert $steps 0 {repair_timing -setup -skip_pin_swap}]
   }
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 50
-  detailed_placement
+  foreach step $steps {
+    if {[catch $step message] && ![string match *DPL-0036* $message]} {
+      error $message
+    }
+  }
+  detailed_placement -max_displacement {3000 600}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
       $inst setPlacementStatus PLACED
@@ -82,8 +99,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   }
   puts "ECO: [dict size $changed] nets rerouted"
   global_route -end_incremental -congestion_report_file $reports_dir/5_eco_congestion.rpt
-  detailed_route -bottom_routing_layer [lindex $route_layers 0] -top_routing_layer [lindex $route_layers 1] \
-    -output_drc $reports_dir/5_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $reports_dir/5_eco_drc.rpt -droute_end_iter 20 -verbose 1
   if {![design_is_routed]} {
     error "some nets are not routed after the ECO"
   }

@@ -64,11 +64,18 @@ $(TOP)/4_clock.odb: $(TOP)/3_place.odb $(TOP)/4_clock.sum
 	@$(run) eis_top/4_clock $(TOP)/logs/4_clock.log \
 	  env $(top_flow_env) $(openroad_run) flow/eis_top/clock.tcl
 
-# Global and detailed routing
-$(TOP)/5_route.sum: $(top_views) FORCE
-	@$(checksum) $@ $(top_setup) $(top_views) flow/eis_top/scan.tcl flow/eis_top/clock_tree.tcl flow/eis_top/route.tcl
+# Global routing with repair, then detailed routing
+$(TOP)/5_2_repair.sum: $(top_views) FORCE
+	@$(checksum) $@ $(top_setup) $(top_views) flow/eis_top/scan.tcl flow/eis_top/clock_tree.tcl flow/eis_top/global_route.tcl
 
-$(TOP)/5_route.odb: $(TOP)/4_clock.odb $(TOP)/5_route.sum
+$(TOP)/5_2_repair.odb: $(TOP)/4_clock.odb $(TOP)/5_2_repair.sum
+	@$(run) eis_top/5_2_repair $(TOP)/logs/5_2_repair.log \
+	  env $(top_flow_env) $(openroad_run) flow/eis_top/global_route.tcl
+
+$(TOP)/5_route.sum: $(top_views) FORCE
+	@$(checksum) $@ $(top_setup) $(top_views) flow/eis_top/route.tcl
+
+$(TOP)/5_route.odb: $(TOP)/5_2_repair.odb $(TOP)/5_route.sum
 	@$(run) eis_top/5_route $(TOP)/logs/5_route.log \
 	  env $(top_flow_env) $(openroad_run) flow/eis_top/route.tcl
 

@@ -151,7 +151,7 @@ proc add_lockup {name clock_net pin} {
 # half of its group, through a lockup latch into tile c's eight chains in
 # turn, through a second lockup latch back west through the upper half, and
 # out at scan_out[c].
-proc stitch_top_chains {} {
+proc stitch_top_chains {{port_flops 8}} {
   set block [ord::get_db_block]
   set flops [dict create clk {} pclk {}]
   foreach inst [$block getInsts] {
@@ -180,9 +180,31 @@ proc stitch_top_chains {} {
     error "expected 8 tiles, found [dict size $tiles]"
   }
 
-  # Cut the clk flops into column bands, then north and south groups
-  set by_x {}
+  # Reserve the clk flops nearest the scan ports, so that each chain starts
+  # and ends beside its ports: both ports are timed in the functional mode
+  set port [[lindex [[$block findBTerm "scan_out\[0\]"] getBPins] 0] getBBox]
+  set by_port {}
   foreach inst [dict get $flops clk] {
+    lassign [$inst getLocation] x y
+    lappend by_port [list [expr {abs($x - [$port xMin]) + abs($y - [$port yMin])}] $inst]
+  }
+  set by_port [lsort -integer -index 0 $by_port]
+  set reserved [expr {8 * 2 * $port_flops}]
+  set ends {}
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set first {}
+    set last {}
+    for {set index 0} {$index < $port_flops} {incr index} {
+      lappend first [lindex $by_port [expr {$chain * 2 * $port_flops + 2 * $index}] 1]
+      lappend last [lindex $by_port [expr {$chain * 2 * $port_flops + 2 * $index + 1}] 1]
+    }
+    dict set ends $chain [list [lreverse $first] $last]
+  }
+
+  # Cut the other clk flops into column bands, then north and south groups
+  set by_x {}
+  foreach member [lrange $by_port $reserved end] {
+    set inst [lindex $member 1]
     lappend by_x [list [lindex [$inst getLocation] 0] $inst]
   }
   set by_x [lsort -integer -index 0 $by_x]
@@ -213,6 +235,9 @@ proc stitch_top_chains {} {
   for {set chain 0} {$chain < 8} {incr chain} {
     set tile [dict get $tiles $chain]
     lassign [loop_halves [dict get $groups $chain]] outbound inbound
+    lassign [dict get $ends $chain] first last
+    set outbound [concat [lreverse $first] $outbound]
+    set inbound [concat $inbound [lreverse $last]]
     set elements {}
     foreach inst [clear_segment_end $outbound] {
       lappend elements [list flop $inst]

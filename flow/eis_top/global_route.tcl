@@ -1,0 +1,62 @@
+# eis_top global routing
+
+source flow/common/setup.tcl
+source flow/eis_top/setup.tcl
+source flow/eis_top/scan.tcl
+source flow/eis_top/clock_tree.tcl
+
+# Load the clock tree
+read_top_timing_views
+read_db $build_dir/4_clock.odb
+set ::clock_tree_built 1
+read_constraints $sdc_file func
+set_wire_parasitics
+set_dont_use $dont_use_cells
+set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+
+# Route globally, signals on M2 to M7 and the clock from M4 up. Overall
+# usage stays near a quarter, and the overflow that remains after a few
+# passes is local (the congestion report places it), so the route goes on
+# with it and detailed routing clears it.
+set signal_layers [join $route_layers -]
+set_routing_layers -signal $signal_layers -clock M4-[lindex $route_layers 1]
+set_global_routing_layer_adjustment $signal_layers 0.15
+global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $reports_dir/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage_timing 5_1_global
+
+# Repair slew and capacitance, then setup and hold, on the global routes.
+# Repair strings repeaters along long nets, also over the tiles, where no
+# row lies within the reach of the legalizer that repair runs itself, which
+# then stops with DPL-0036 after the repair is made. Each repair is kept and
+# legalized here with a longer reach, the later repairs are timed on the
+# placement estimate, and the design is routed again.
+proc legalize_wide {} {
+  global_connect
+  set locked [lock_clock_tree]
+  detailed_placement -max_displacement {3000 600}
+  unlock_cells $locked
+  estimate_parasitics -placement
+}
+foreach step {
+  repair_design
+  {repair_timing -setup -skip_pin_swap}
+  {repair_timing -hold -hold_margin 5 -max_buffer_percent 50}
+} {
+  if {[catch $step message]} {
+    if {![string match *DPL-0036* $message]} {
+      error $message
+    }
+    puts "[lindex $step 0] left cells for the wider legalizer"
+  }
+  legalize_wide
+}
+check_placement -verbose
+
+# Route the repaired design again. The route may keep some local overflow,
+# which the congestion report places and detailed routing resolves.
+global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $reports_dir/5_2_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage_timing 5_2_repair
+puts [format "5_2_repair: worst hold slack %.1f ps at the fast corner" [worst_slack -min -corner fast]]
+save_stage 5_2_repair
