@@ -3,8 +3,9 @@ Runs
 
 Each row is one flow run. Slack is setup at SS in ``func`` with 5% OCV, hold
 at FF. Up to placement the clock is ideal; after the tree it is propagated.
-Every figure rests on wire parasitics estimated from placement or from the
-global route, and the top's on the tile's abstract, so all are estimates.
+Up to ``top-4`` and ``tile-4`` every figure rests on wire parasitics
+estimated from placement or from the global route, and the top's on the
+tile's abstract. The tile's ``tile-5`` row gives its extracted figures.
 
 .. list-table::
    :header-rows: 1
@@ -99,3 +100,23 @@ global route, and the top's on the tile's abstract, so all are estimates.
      - not routed
      - not recorded
      - ``eis_top_views.rst``
+   * - tile-5
+     - eis_tile, 111.0 x 119.9 um
+     - GDS, views and a whole sign-off run
+     - -32.8 (extracted)
+     - -0.06
+     - 2.3
+     - 0
+     - 3,288 routing violations, 113 deck markers
+     - 8,130
+     - ``eis_tile_route.rst``
+   * - top-5
+     - eis_top on the tile's clock tree views
+     - global route with repair; detailed routing stopped
+     - -64.1
+     - -6.79
+     - -41.8
+     - 0
+     - not routed
+     - not recorded
+     - ``eis_top_route.rst``

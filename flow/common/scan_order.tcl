@@ -19,19 +19,19 @@ proc scan_chain_members {chains} {
       lappend flops [$input getInst]
       set net [[[$input getInst] findITerm QN] getNet]
     }
+    # Take scan_out itself as the tail, never a buffer in front of it. Repair
+    # can hang functional loads on the same buffers, and moving a buffer's
+    # input to another flop would move those loads with it.
     set tail ""
-    if {[llength [$net getBTerms]]} {
-      set tail [lindex [$net getBTerms] 0]
+    set through $net
+    set path {}
+    while {![llength [$through getBTerms]] && [set next [scan_load $through BUF* A]] ne ""} {
+      lappend path [$next getInst]
+      set through [[[$next getInst] findITerm Y] getNet]
     }
-    set buffer [scan_load $net BUF* A]
-    if {$buffer ne ""} {
-      set through [[[$buffer getInst] findITerm Y] getNet]
-      while {![llength [$through getBTerms]] && [set next [scan_load $through BUF* A]] ne ""} {
-        set through [[[$next getInst] findITerm Y] getNet]
-      }
-      if {[llength [$through getBTerms]]} {
-        set tail $buffer
-      }
+    if {[llength [$through getBTerms]]} {
+      set tail [lindex [$through getBTerms] 0]
+      lappend scan_link_buffers {*}$path
     }
     if {$tail eq "" || ![llength $flops]} {
       error "scan chain $chain ends after [llength $flops] flops without reaching scan_out"

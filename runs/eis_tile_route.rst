@@ -1,0 +1,231 @@
+eis_tile routed to GDS
+======================
+
+This run (``tile-5``) took the tile from global placement to the GDS and
+its hand-off views, with ``make tile-global``, ``make tile-route``,
+``make tile-final`` and ``make tile-views``. Placement, the clock tree and
+global routing ran at 7 threads, detailed routing at 8.
+
+Cause and fix
+-------------
+
+Detailed routing of ``tile-4`` stalled at about 4,000 violations after
+three passes of 1.1 to 1.6 hours each (see the record of that run). Its
+placement had packed a band below the north edge to 84 to 101% and many
+bins in the middle to 75 to 95%, and global routing had put 53% of M2's
+and 57% of M3's derated capacity to use while M5 and M6 stayed at 24% and
+15%. Three changes went into this run:
+
+- Global placement is routability-driven, with the same layer adjustment as
+  global routing.
+- The slice placer puts one flop of a register bit in a row where the
+  stage's band has rows to spare, not two.
+- Global routing keeps 40% of M2 and 30% of M3 for the detailed router,
+  and 20% of M4 to M6, in place of a flat quarter.
+
+The clock tree is now built of SLVT BUFx12 buffers, since the LVT tree of
+``tile-4`` missed the specification's mean insertion delay.
+
+Cell density of the placed tile in 5 um bins is now 55 to 70% in most of
+the core. The band below the north edge, where the coordinate pipeline's
+last stages and the store's registers sit, still reaches 79 to 98%, and a
+block of about 8 x 35 um at the east edge stays empty.
+
+Stages
+------
+
+Slack is setup at SS and hold at FF in ``func`` with 5% OCV, on wire
+parasitics estimated from placement up to the clock tree and from the
+global route after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - cells
+     - cell area (um2)
+   * - global placement, before repair
+     - -159.2
+     - -2,817
+     - not run
+     - not counted
+     - not counted
+   * - placement
+     - 9.6
+     - 0
+     - -0.1 (1 endpoint)
+     - 42,688
+     - 7,645 (59.7% of the core)
+   * - clock tree, repaired
+     - 10.2
+     - 0
+     - 8.0
+     - 45,540
+     - 8,121 (63.4%)
+   * - global route, before repair
+     - -162.7
+     - -5,536
+     - -23.2 (11 endpoints)
+     - 45,540
+     - 8,121
+   * - global route, repaired
+     - 5.2
+     - 0
+     - 8.1
+     - 45,603
+     - 8,130 (63.4%)
+
+The tree reaches 11,307 registers with an insertion delay of 270.3 to
+316.9 ps (mean 297.1 ps) and 46.7 ps of skew at SS, and 157.7 to 187.3 ps
+(mean 177.2 ps) and 29.5 ps at FF. Hold repair took 518 buffers after the
+tree and 55 after global routing, against 3,292 in ``tile-4``. Global
+routing needed 31 extra rip-up passes to reach no overflow.
+
+.. code-block:: text
+
+   Layer   Resource   Demand   Usage (%)
+   M2        228709   120068   52.50%
+   M3        422772   244078   57.73%
+   M4        354199   149009   42.07%
+   M5        341091    87579   25.68%
+   M6        244422    34731   14.21%
+
+Detailed routing
+----------------
+
+Detailed routing ran three passes (iterations 0 to 2) and stopped there by
+design, in 3 hours 3 minutes at 8 threads and up to 21 GB. Pin access took
+8 minutes.
+
+.. code-block:: text
+
+   pass 0: 18,984 violations, elapsed 0:50:22
+   pass 1:  4,132 violations, elapsed 1:15:03
+   pass 2:  3,288 violations, elapsed 0:57:04
+   363,881 um of wire, 555,511 vias
+
+Against ``tile-4`` the first pass left 18% fewer violations and the second
+14% fewer. The 3,288 left are mostly on M2 and M3, as before.
+
+.. code-block:: text
+
+   Viol/Layer      M2   V2    M3   V3    M4   V4   M5   V5   M6
+   CutSpcTbl        0    0     0  105     0   49    0   17    0
+   EOL            118    0    37    0    53    0   10    0    2
+   Metal Spacing   73    0   634    0   151    0   59    0   15
+   Recheck        227    0   167    0    27    0    2    0    0
+   Short          106   10   178    0    82    4   22    2    5
+   eolKeepOut     606    0   172    0   264    0   69    0   12
+
+``check_antennas`` found no violations. The kit's technology LEF has no
+antenna rules, so it has nothing to find and no diode was inserted.
+
+Timing on extracted parasitics
+------------------------------
+
+The final stage adds fill and extracts the routed tile with the kit's
+extraction rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - slew violations
+   * - detailed route, extracted
+     - -32.8
+     - -59.9
+     - 2.3
+     - 33
+   * - final, extracted
+     - -32.8
+     - -59.9
+     - 2.3
+     - 33
+
+On the extracted wires the tree reaches the registers at 238.9 to
+303.2 ps (mean 268.8 ps) with 64.4 ps of skew at SS, and at 137.4 to
+183.5 ps (mean 159.3 ps) with 46.2 ps at FF. Mean insertion is inside the
+specification's 300 ps, but skew is over its 44 ps at both corners. Setup
+lost 38 ps from the global route's estimate, against the 20 to 45 ps gain
+that smaller blocks showed. No ECO round was run, since its routing would
+have taken another two passes over the whole tile.
+
+The slice check of the final database passed: all 3,191 slice register
+bits lie in their columns. The floorplan check passed, with 63.8% of the
+core used without fill.
+
+.. image:: pictures/eis_tile_route.png
+
+The picture shows the routed tile without the power grid. The coordinate
+pipeline's slices fill the north half and the filter's the south-west; the
+empty block at the east edge is visible beside the output logic.
+
+Sign-off
+--------
+
+``signoff run signoff/eis_tile.toml`` ran every check on the final tile
+and ended in ``SIGNOFF FAIL``. Every item that fails stands in
+``signoff/pending``.
+
+.. code-block:: text
+
+   PASS  lock, size, design, bench, exceptions, constrained, sdc, coverage, mutants
+   OPEN  drc          3 of 13 items passed
+   OPEN  lvs          6 of 7 items passed   (125 shorts)
+   OPEN  routing      4 of 33 items passed
+   OPEN  equiv        4 of 5 items passed   (14 registers differ)
+   OPEN  rtl          3 of 5 items passed
+   OPEN  gatesim      0 of 20 items passed
+   OPEN  power, ir    0 of 1 items passed   (workload fails on the final netlist)
+   OPEN  slack        29 of 30 items passed (setup -32.8 ps at SS in func)
+   OPEN  electrical   7 of 13 items passed  (33 slew misses at SS)
+   OPEN  structure    5 of 6 items passed   (62 unread inputs)
+
+The most serious miss is functional. Equivalence finds that the next
+states of 14 registers in stage 2 of one multiplier
+(``u_coord.g_unit[6].g_narrow.u_mul``) differ from the synthesized
+netlist, and every bench case fails on the final netlist at every seed
+(``basic``: sample (2, 0) byte 0 is 0x40, expected 0x2d).
+
+The input cones of every register were then traced in the synthesized and
+the final netlist, through buffers down to registers, ports and tie cells.
+Exactly these 14 registers differ: their cones read
+``u_store.g_active[0].row_q[90]`` in place of
+``u_coord.g_unit[6].g_narrow.u_mul.s1_two_q[0]``. In the placed database
+the repair buffer ``wire4175`` is driven by ``s1_two_q[0]``, and after the
+clock tree stage by ``row_q[90]``. The buffer drove both that register's
+functional loads and the scan link towards ``scan_out``. When the chains
+were restitched by clock leaf, the script took that buffer's input as the
+chain's end and moved it to the new last flop, and the functional loads
+moved with it.
+
+The restitching script now moves the ``scan_out`` port itself and removes
+the link buffers that are left without loads. The clock tree stage was run
+again with the fix on the same placement, outside the build. Traced the
+same way, its netlist has no register whose cone differs from the
+synthesized netlist, with the same timing (WNS +10.2 ps, hold +8.0 ps) and
+18 idle link buffers removed. This tracing compares which registers, ports
+and ties feed each register, not the logic between them, so it is no
+equivalence proof. The tile has not been routed again with the fix.
+
+The synthesized netlist fails gate simulation only from the seed2 and
+all-ones start states, on the AXI master's R FIFO head ID assertion. That
+failure has not been looked into.
+
+The routing violations left by the third pass account for the DRC markers,
+which the deck found in the 36 of 144 windows it ran on, and for the LVS
+shorts. The scan shift simulation passes on the final netlist, with 8
+chains of 1,413 or 1,414 flops.
+
+What is not done
+----------------
+
+No ECO round was run. The tile must be rebuilt from its clock tree stage
+with the fixed restitching before its layout can be used. The routing
+violations, the setup miss of 32.8 ps and the 33 slew misses are open.

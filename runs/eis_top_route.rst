@@ -1,0 +1,102 @@
+eis_top clock tree and global routing
+=====================================
+
+This run (``top-5``) rebuilt the top's placement, clock tree and global
+route on the tile's views written from its clock tree stage, at 6 threads.
+The floorplan and placement had to run again in any case, because the scan
+chains now start and end beside their ports. The placed tile's abstract
+could not time the tree, since its ``clk`` pin carries the tile's whole
+unbuffered clock net (2,366 fF), against 16 fF in the clock tree stage's
+views. The top was not routed in detail.
+
+Cause and fix
+-------------
+
+In ``top-4`` the tree had left 22,304 hold endpoints before repair. With
+its hold buffers taken out, the misses came from skew. The large clock
+gates clocked their registers up to 180 ps after the ungated leaves at FF,
+15,194 scan links ran between clock leaves, and the repair margin of 15 ps
+exceeded what a scan flop's clock-to-output at FF (29 to 32 ps) leaves over
+its hold time. The clock stage now does the following:
+
+- builds the tree with ``-balance_levels``,
+- moves the late clock gates up the tree and balances early groups to the
+  median arrival, not the 95th percentile,
+- gives each tile a tap buffer of its own,
+- hangs each SRAM on an ungated leaf, about 40 ps ahead of the registers,
+- restitches the scan chains by clock leaf (15,194 links between leaves
+  fell to 3,470),
+- repairs hold with a 5 ps margin.
+
+Global routing with repair is now a stage of its own (``5_2_repair``). At
+a layer adjustment of 0.25 its first pass was still removing overflow after
+22 rip-up passes and 25 minutes; at 0.15 it ends without overflow in about
+3.5 minutes.
+
+Stages
+------
+
+Slack is setup at SS and hold at FF in ``func`` with 5% OCV, on estimated
+parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - hold buffers
+     - overflow
+   * - placement
+     - 2.8
+     - 0
+     - -43.9
+     - none yet
+     - not routed
+   * - clock tree, first try
+     - -50.7
+     - -939
+     - 3.3
+     - 18,539
+     - not routed
+   * - clock tree
+     - -0.4
+     - -0.4
+     - 3.6
+     - 9,896
+     - not routed
+   * - global route, before repair
+     - -90.4
+     - -10,844
+     - not recorded
+     - 9,896
+     - 0
+   * - global route, repaired
+     - -64.1
+     - -6,790
+     - -41.8
+     - 10,113
+     - 0
+
+Global routing used 21.0% of the derated capacity with 1,118 mm of wire
+and 68,502 cells. The tree reaches the top's registers at a mean of 621 ps
+(96% of them from 590 to 677 ps, 185 ps from first to last) and the tiles'
+registers at 609 to 717 ps at SS. It misses the specification's 500 ps
+insertion, 44 ps skew and 10 ps tile alignment. About 226 ps of the
+insertion lies between the ``clk`` port and the tree's root. The setup
+misses after repair are in the AXI write data, the combiner, the control
+block's gate enables and a few SRAM ``wd_in`` pins.
+
+What is not done
+----------------
+
+Detailed routing was started twice and stopped both times, since it could
+not end in the session. Early in its first pass it ran at about 30 minutes
+per tenth of the top, and later estimates of the first pass were about 90
+minutes after 20 minutes of pin access, at 6 threads and 18 GB. Neither
+figure was confirmed by a finished pass. The top therefore
+has no routed database, GDS, hand-off views or sign-off run. The routed
+tile's views give an insertion delay of 265.7 ps, against 307.4 ps in the
+views this run was balanced to, so the tiles' registers will sit about
+40 ps earlier on the final views than this tree assumes.
