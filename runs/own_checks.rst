@@ -11,7 +11,8 @@ Figures on the current layouts
 
 These figures come from the tile's floorplan and clock-tree databases and the
 top's floorplan and placement, all with wire parasitics estimated from
-placement. None of them rests on a routed database yet.
+placement, except the second tile row of ``check-clocks``, which reads the
+final tile of run ``tile-5`` with the sign-off's extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -47,6 +48,17 @@ placement. None of them rests on a routed database yet.
        42.1 ps; FF 184.7 ps, skew 36.7 ps
      - insertion 300 ps, skew 44 ps
      - fail at SS
+   * - ``check-clocks``, tile
+     - final tile of ``tile-5`` with the sign-off's SPEF
+     - SS mean 268.8 ps (238.9 to 303.2), skew 64.4 ps; TT 201.3 ps, skew
+       53.8 ps; FF 164.8 ps, skew 48.0 ps
+     - insertion 300 ps, skew 44 ps
+     - fail on skew at every corner
+   * - ``check-clocks``, top
+     - top ``6_final.odb``
+     - none, the database does not exist
+     - insertion 500 ps, skew 44 ps, tiles within 10 ps
+     - fail (ORD-0007)
    * - ``flat-timing``
      - both synthesized netlists, ideal clocks, no SPEF
      - ``func`` SS setup +63.9 ps, hold -14.4 ps; FF hold -19.9 ps

@@ -94,11 +94,20 @@ Failures on bad inputs
      - ``-DFOURSTATE_INJECT_X``
      - ``fourstate: FAIL: irq is unknown (0xX) in cycle 100 after reset``
 
+Final netlists
+--------------
+
+``make sim-scan-tile SCAN_TILE_NETLIST=build/eis_tile/6_final.v`` passed on
+the final tile of run ``tile-5``: 8 chains of 1,413 or 1,414 flops, 1,734
+shift cycles, every chain as traced. The clock tree stage restitches the
+chains by clock leaf, so the final chains differ from the placed ones. The
+same netlist is functionally wrong outside scan (see the record of run
+``tile-5``), which a shift test does not see.
+
 Not run
 -------
 
-The scan simulation has not yet run on the final netlists of either level;
-``make signoff`` runs it on the netlists written from the placed databases,
-whose chains are the same since the flow stitches them after global
-placement and adds no scan flop later. The top's scan simulation takes
-about 11 minutes, longer than a short check should.
+The top has no final netlist, so its scan simulation has run only on the
+placed top. ``make signoff`` now runs the scan simulation on both levels'
+final netlists. The top's scan simulation takes about
+11 minutes, longer than a short check should.

@@ -60,8 +60,12 @@ for target in tile-final-checks check-utilization check-channels check-outline c
   step "$target" "$MAKE" "$target" CHECK_PARASITICS=spef
 done
 
-# Run the scan shift, four-state and latency simulations
-for target in sim-scan sim-fourstate check-latency; do
+# Shift every chain of the final netlists, since the clock tree stage
+# restitches the chains after placement
+step sim-scan "$MAKE" sim-scan SCAN_TILE_NETLIST=build/eis_tile/6_final.v SCAN_TOP_NETLIST=build/eis_top/6_final.v
+
+# Run the four-state and latency simulations
+for target in sim-fourstate check-latency; do
   step "$target" "$MAKE" "$target"
 done
 
