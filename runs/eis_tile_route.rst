@@ -170,12 +170,21 @@ Sign-off
 --------
 
 ``signoff run signoff/eis_tile.toml`` ran every check on the final tile
-and ended in ``SIGNOFF FAIL``. Every item that fails stands in
-``signoff/pending``.
+twice. The first run ended in ``SIGNOFF FAIL``, since eight rows of the
+pending list covered checks that now pass and the run had no record row.
+With those rows removed, the second run, with ``--record``, ended in
+``SIGNOFF OPEN``: every failing item stands in ``signoff/pending``. Its
+figures are in ``runs/signoff.csv``.
 
 .. code-block:: text
 
-   PASS  lock, size, design, bench, exceptions, constrained, sdc, coverage, mutants
+   SIGNOFF OPEN eis_tile (not signed off): 15 passed; open: gatesim, equiv,
+   rtl, structure, routing, power, ir, drc, lvs, slack, electrical
+
+.. code-block:: text
+
+   PASS  lock, size, design, bench, exceptions, constrained, sdc, coverage,
+         mutants, crossings, grid, clocks, placement, parasitics, corners
    OPEN  drc          3 of 13 items passed
    OPEN  lvs          6 of 7 items passed   (125 shorts)
    OPEN  routing      4 of 33 items passed

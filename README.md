@@ -17,7 +17,7 @@ placement is in `runs/pictures/eis_top_place.png`.
 
 The design is **not signed off**. The tile is routed to GDS with its
 hand-off views, and `signoff run` has run on it completely, ending in
-`SIGNOFF FAIL`. Its final netlist is functionally wrong: a scan restitching
+`SIGNOFF OPEN` with eleven checks open. Its final netlist is functionally wrong: a scan restitching
 step in the tile's clock tree stage moved a repair buffer, and with it the
 functional loads of one multiplier register, onto another flop. The script
 is fixed, but the tile has not been rebuilt with the fix. Detailed routing
