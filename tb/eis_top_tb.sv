@@ -1281,6 +1281,10 @@ module eis_top_tb;
   endtask
 
   initial begin
+    // Hold the design's assertions off until the first reset has reached
+    // every unit. Their disable conditions come from the reset pipeline's
+    // own flops, which hold random values in a run from a random start.
+    $assertoff;
     errors = 0;
     apb_busy = 0;
     idle_watch = 0;
@@ -1320,6 +1324,7 @@ module eis_top_tb;
     endcase
 
     reset_all();
+    $asserton;
     case (test)
       "basic": test_basic();
       "fullwidth": test_fullwidth();

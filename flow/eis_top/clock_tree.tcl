@@ -624,12 +624,17 @@ proc order_top_chains_by_clock {chains} {
       set order [clear_segment_end [concat {*}[dict values $leaves]]]
       incr after [expr {[dict size $leaves] - 1}]
 
-      # Note the links to take down: the load towards the next element,
-      # and the buffers inside the run
+      # Note the links to take down: the next element's scan input, with the
+      # buffers towards it, and the buffers inside the run. The next element's
+      # pin itself is moved, never a buffer in front of it: repair can hang
+      # functional loads on those buffers, and moving a buffer's input to
+      # another flop would move those loads with it.
       lassign [scan_link [lindex $flops end] $target] exit_pin exit_buffers
       if {$exit_pin eq ""} {
         error "chain $chain: no link from [[lindex $flops end] getName] to the next element"
       }
+      set exit_pin $target
+      lappend removed {*}$exit_buffers
       set input_net [[[lindex $flops 0] findITerm SI] getNet]
       foreach flop [lrange $flops 1 end] {
         set net [[$flop findITerm SI] getNet]
@@ -661,6 +666,7 @@ proc order_top_chains_by_clock {chains} {
   }
 
   # Remove the link buffers left driving nothing, last of a string first
+  set removed [lsort -unique $removed]
   set count 0
   set changed 1
   while {$changed} {
