@@ -25,24 +25,20 @@ global_route -congestion_iterations 10 -allow_congestion -congestion_report_file
 estimate_parasitics -global_routing
 report_stage_timing 5_1_global
 
-# Repair slew and capacitance, then setup and hold, on the global routes.
-# Repair strings repeaters along long nets, also over the tiles, where no
-# row lies within the reach of the legalizer that repair runs itself, which
-# then stops with DPL-0036 after the repair is made. Each repair is kept and
-# legalized here with a longer reach, the later repairs are timed on the
-# placement estimate, and the design is routed again.
+# Repair slew, capacitance and setup on the global routes, which the router
+# keeps up to date for every net that repair changes. Placement estimates
+# give clock wires a third of their routed delay here, so repair on them left
+# a 94 ps miss alone. Repair strings repeaters along long nets, also over the
+# tiles, where no row lies within the reach of the legalizer that repair runs
+# itself, which then stops with DPL-0036 after the repair is made. Each
+# repair is kept and legalized here with a longer reach.
 proc legalize_wide {} {
   global_connect
   set locked [lock_clock_tree]
   detailed_placement -max_displacement {3000 600}
   unlock_cells $locked
-  estimate_parasitics -placement
 }
-foreach step {
-  repair_design
-  {repair_timing -setup -skip_pin_swap}
-  {repair_timing -hold -hold_margin 5 -max_buffer_percent 50}
-} {
+proc repair_step {step} {
   if {[catch $step message]} {
     if {![string match *DPL-0036* $message]} {
       error $message
@@ -51,6 +47,18 @@ foreach step {
   }
   legalize_wide
 }
+global_route -start_incremental
+repair_step repair_design
+repair_step {repair_timing -setup -skip_pin_swap}
+global_route -end_incremental -congestion_report_file $reports_dir/5_2_congestion.rpt
+estimate_parasitics -global_routing
+report_stage_timing 5_2_setup
+
+# Repair hold on the placement estimate. On the global routes hold repair
+# had added about 20 buffers after half an hour, with the incremental router
+# and without it, against 2,366 endpoints to repair.
+estimate_parasitics -placement
+repair_step {repair_timing -hold -hold_margin 5 -max_buffer_percent 50}
 check_placement -verbose
 
 # Route the repaired design again. The route may keep some local overflow,
