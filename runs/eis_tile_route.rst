@@ -238,3 +238,94 @@ What is not done
 No ECO round was run. The tile must be rebuilt from its clock tree stage
 with the fixed restitching before its layout can be used. The routing
 violations, the setup miss of 32.8 ps and the 33 slew misses are open.
+
+Run tile-6
+----------
+
+This run rebuilt the tile from its clock tree stage with the fixed
+restitching script, at the same thread counts: ``make tile-views``, then
+``signoff run signoff/eis_tile.toml --record -j 5``. The clock tree stage
+gave the same figures as in ``tile-5`` (WNS +10.2 ps, hold +8.0 ps, 297.1 ps
+mean insertion with 46.7 ps skew at SS) and removed 18 idle link buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - cells
+     - routing violations
+   * - global route, repaired
+     - 2.3
+     - 0
+     - 7.8
+     - 45,574
+     - not routed
+   * - detailed route, extracted
+     - -3.4
+     - -9.3
+     - 2.4
+     - 45,574
+     - 19,311, then 4,047, then 3,354
+   * - final, extracted
+     - -3.4
+     - -9.3
+     - 2.4
+     - 45,574
+     - 3,354
+
+Detailed routing took 3 hours 7 minutes at 8 threads. On the extracted
+wires the tree reaches the registers at 241.1 to 295.1 ps (mean 270.2 ps)
+at SS. The project's clock check on the sign-off's parasitics gives
+skew of 54.0 ps at SS, 44.8 ps at TT and 39.7 ps at FF against the
+specification's 44 ps, with mean insertion of 270.2, 202.1 and 165.2 ps.
+The slice check (3,191 bits, none outside their columns) and the floorplan
+check pass on the final database.
+
+The whole sign-off run ended in ``SIGNOFF FAIL``. Equivalence, gate
+simulation, structure, power and IR drop now pass in every item, and they
+failed only because their rows were still in the pending list. The other
+failure is new: 3 register clock pins are over the 60 ps clock slew limit
+at TT (worst ``u_queue.g_entry[9].pos_x_q[1]`` at 66.6 ps). The pending
+list was brought up to date, and ``signoff run --only
+structure,equiv,power,ir,clocks`` then ran again with its own output
+folder.
+
+.. code-block:: text
+
+   SIGNOFF FAIL eis_tile (not signed off): 14 passed; failed: gatesim, equiv,
+   structure, power, ir, clocks; open: rtl, routing, drc, lvs, slack,
+   electrical
+
+   FAIL  equiv        5 of 6 items passed
+         fail pending/*: nothing fails under the pending row eis_tile:equiv
+   FAIL  gatesim      20 of 21 items passed
+         fail pending/*: nothing fails under the pending row eis_tile:gatesim
+   OPEN  slack        29 of 30 items passed
+         fail setup/func/SS: -0.003404 ns, 5 of 22815 endpoints miss
+   OPEN  lvs          6 of 7 items passed
+         fail shorts: 146 shorts
+   OPEN  rtl          3 of 5 items passed
+         fail registers: 1519 of 11268 registers' next states differ
+
+The final netlist now passes every bench case in gate simulation from
+every start state, and equivalence with the synthesized netlist is proved.
+The workload gives 25.6 mW. The rtl check still fails on 1,519 registers.
+Outside the build, they were traced to two synthesis steps that the check
+cannot pair: the phase rings of ``u_coord`` packed two to a memory word,
+and ``u_lookup.look_index_q`` recoded to one-hot. A synthesis script that
+maps register arrays word by word and keeps state encodings passed the rtl
+check on a synthesized netlist there. It is not in the flow yet, since it
+reruns the whole tile.
+
+The restitching fix leaves 6 of the 8 ``scan_out`` ports on their last
+flop's output, and the electrical check now reports them as ports without
+a buffer.
+
+No ECO round was run on ``tile-6``, since the ECO stage's detailed routing
+would rework all 3,354 violations left. The routing violations, the DRC
+markers and LVS shorts that come from them, the 3.4 ps setup miss, the 8
+slew misses, the 3 clock slew misses, the clock skew and the rtl check are
+open.

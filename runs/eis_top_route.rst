@@ -100,3 +100,57 @@ has no routed database, GDS, hand-off views or sign-off run. The routed
 tile's views give an insertion delay of 265.7 ps, against 307.4 ps in the
 views this run was balanced to, so the tiles' registers will sit about
 40 ps earlier on the final views than this tree assumes.
+
+Run top-6
+---------
+
+This run placed and routed the top again on the hand-off views of the
+routed tile from ``tile-5``, whose pins are the same as in every later
+tile. The floorplan, placement and clock tree stages ran unchanged apart
+from the restitching fix below. The clock tree stage hung the tiles' clock
+pins at 339 to 399 ps, which puts the tiles' registers at 604.7 to 664.7 ps
+against a mean of 620.6 ps for the top's own registers, at SS on estimated
+wires.
+
+The restitching of the top's scan chains by clock leaf now moves the scan
+pin of the next element, never a buffer in front of it, and removes the
+link buffers that it leaves idle. This is the fault that broke the tile in
+``tile-5``. It ran on 19,706 links and removed 24 idle buffers, and all 9
+chains were traced from ``scan_in`` to ``scan_out`` afterwards.
+
+Repair after global routing had timed its setup and hold repairs on the
+placement estimate, which gives clock wires about a third of their routed
+delay. It reported WNS -0.6 ps while the global routes gave -94.1 ps. One
+gated clock branch (``u_combiner.u_address.out_clk``) reaches four flops
+95 um from its leaf buffer, and its routed slew of 252 ps launched the
+combiner's address 160 ps late into the AXI write data. Setup repair now
+runs on the global routes through the incremental router. Hold repair on
+the global routes was tried twice, with the incremental router and without
+it, and had added about 20 buffers after half an hour against 2,366
+endpoints, so hold is repaired on the placement estimate as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - repair timed on
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+   * - placement estimate (first try)
+     - -146.9
+     - -17.76
+     - -62.4
+     - 0
+   * - global routes for setup, placement estimate for hold
+     - -75.8
+     - -2.67
+     - -37.3
+     - 0
+
+All of these figures are from the global routes at SS (setup) and FF
+(hold). After repair, setup is -0.2 ps on the routes that repair saw, and
+the final global route brings it back to -75.8 ps. The misses are in
+``u_axi`` (90 endpoints, worst ``axi_wdata[21]``) and ``u_combiner``
+(45), both behind the long ``out_clk`` branch. Hold misses come from the
+same gap between the estimate and the routes.

@@ -120,3 +120,13 @@ tile's abstract. The tile's ``tile-5`` row gives its extracted figures.
      - not routed
      - not recorded
      - ``eis_top_route.rst``
+   * - tile-6
+     - eis_tile, rebuilt from the clock tree stage
+     - GDS, views and a whole sign-off run
+     - -3.4 (extracted)
+     - -0.01
+     - 2.4
+     - 0
+     - 3,354 routing violations, 91 deck markers
+     - 8,128
+     - ``eis_tile_route.rst``

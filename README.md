@@ -10,20 +10,21 @@ through-bus.
 
 ![eis_tile after detailed routing](runs/pictures/eis_tile_route.png)
 
-The picture shows `eis_tile` after detailed routing (run `tile-5`), without
+The picture shows `eis_tile` after detailed routing (run `tile-6`), without
 the power grid: the coordinate pipeline's slices in the north half, the
 filter's in the south-west, and the pins on the south edge. The top after
 placement is in `runs/pictures/eis_top_place.png`.
 
 The design is **not signed off**. The tile is routed to GDS with its
-hand-off views, and `signoff run` has run on it completely, ending in
-`SIGNOFF OPEN` with eleven checks open. Its final netlist is functionally wrong: a scan restitching
-step in the tile's clock tree stage moved a repair buffer, and with it the
-functional loads of one multiplier register, onto another flop. The script
-is fixed, but the tile has not been rebuilt with the fix. Detailed routing
-also left 3,288 violations. The top has its clock tree and a global route,
-but no detailed route, GDS or sign-off run. `signoff/pending` lists every
-open item with its figure.
+hand-off views, and `signoff run` has run on it completely (run `tile-6`),
+ending in `SIGNOFF FAIL`. Its final netlist is proved equivalent to the
+synthesized one and passes every bench case in gate simulation. The run
+failed on five pending rows that no longer had anything to cover and on 3
+clock pins over the clock slew limit at TT; detailed routing left 3,354
+violations, which cause the DRC markers and LVS shorts. The top has been
+routed in detail for one pass on the routed tile's views (run `top-6`), but
+has no GDS or sign-off run yet.
+`signoff/pending` lists every open item with its figure.
 
 The RTL is frozen. Later RTL changes need a reason from a report, a review or
 a failing test. The top's outline at freeze is 492.156 x 327.780 um
@@ -33,23 +34,23 @@ a failing test. The top's outline at freeze is 492.156 x 327.780 um
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 0.888 ns | tile, final and extracted: WNS -32.8 ps on 4 endpoints, hold +2.3 ps at FF (sign-off: -32.8 ps) | `tile-5`, `runs/eis_tile_route.rst` |
+| core clock, SS 0.63 V 100 C, 5% OCV | 0.888 ns | tile, final and extracted: WNS -3.4 ps on 5 endpoints, hold +2.4 ps at FF (sign-off: -3.4 ps, hold +5.3 ps) | `tile-6`, `runs/eis_tile_route.rst` |
 | top timing before detailed routing | within 45 ps of 0.888 ns | after global routing and repair WNS -64.1 ps, hold -41.8 ps at FF (estimate) | `top-5`, `runs/eis_top_route.rst` |
 | throughput | at least 1.272 samples a cycle | 1.309 (`workload` bench run, 200-cycle read latency) | `signoff run --only bench` |
-| tile size | about 25,000 cells | 42,249 cells from synthesis at `CYCLES_PER_SAMPLE` 4, 45,603 routed | `tile-5` |
+| tile size | about 25,000 cells | 42,249 cells from synthesis at `CYCLES_PER_SAMPLE` 4, 45,574 routed | `tile-6` |
 | top's own logic | about 16,000 cells | 46,279 from synthesis, 51,553 placed | `top-3` |
 | tile utilization at start | 58% | 58.64% | `make check-utilization`, `runs/own_checks.rst` |
 | tile outline | fixed at RTL freeze | 111.024 x 119.880 um | `tile-4` |
 | top outline | about 3:2 | 492.156 x 327.780 um, 1.50 | `make check-outline` on `top-3` |
 | channels between tiles | at most 12 um | 6.000 um | `make check-channels` |
 | SLVT share | at most 32% of cells | tile 1.34%, top 0%, engine 1.18% (before routing) | `make check-slvt`, `runs/own_checks.rst` |
-| tile clock tree | 300 ps mean insertion, 44 ps skew | 268.8 ps mean, 64.4 ps skew at SS on extracted wires (skew missed); 159.3 ps and 46.2 ps at FF | `tile-5` |
+| tile clock tree | 300 ps mean insertion, 44 ps skew | 270.2 ps mean, 54.0 ps skew at SS and 44.8 ps at TT on extracted wires (skew missed); 165.2 ps and 39.7 ps at FF | `make check-clocks` on `tile-6` |
 | top clock tree | 500 ps mean insertion, 44 ps skew | 621 ps mean, 87 ps over 96% of the registers at SS (missed), 9,896 hold buffers | `top-5`, `runs/eis_top_route.rst` |
 | cache read, uncontended | at most 7 cycles | 7 cycles, every one of 4,541 reads | `make check-latency`, `runs/simulations.rst` |
 | through-bus latency | exactly 2 cycles | 2 cycles, 3,367 words | `make check-latency` |
-| scan chains | every flop on a chain | 8 tile chains of 1,413 or 1,414 flops, also on the final tile netlist; 9 top chains on the placed top, none broken | `make sim-scan`, `runs/simulations.rst` |
+| scan chains | every flop on a chain | 8 tile chains of 1,413 or 1,414 flops, also on the final tile netlist of `tile-6`; 9 top chains on the placed top, none broken | `make sim-scan`, `runs/simulations.rst` |
 | coverage | 90% of lines and branches | top 100% and 99.87%, tile 100% and 100% | `signoff run --only coverage` |
-| static IR drop | 3% per rail (1% tile, 2% top) | not run | |
+| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.48% on VDD and 0.50% on VSS on the workload's activity (25.6 mW at TT); top not run | `signoff run` on `tile-6` |
 
 `CYCLES_PER_SAMPLE` stays at 4. Values of 5 and 6 shrink the tile to about
 39,800 and 36,700 cells, which is still far above the first estimate, while
