@@ -329,3 +329,15 @@ would rework all 3,354 violations left. The routing violations, the DRC
 markers and LVS shorts that come from them, the 3.4 ps setup miss, the 8
 slew misses, the 3 clock slew misses, the clock skew and the rtl check are
 open.
+
+The rerun of the five checks after the pending list was brought up to date
+ended in ``SIGNOFF PARTIAL``: structure, equivalence, power and IR drop
+pass in every item, and clocks is open under its new row.
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed
+   PASS  equiv        5 of 5 items passed
+   OPEN  clocks       8 of 10 items passed
+   PASS  power        3 of 3 items passed
+   PASS  ir           2 of 2 items passed

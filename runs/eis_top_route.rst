@@ -154,3 +154,45 @@ the final global route brings it back to -75.8 ps. The misses are in
 ``u_axi`` (90 endpoints, worst ``axi_wdata[21]``) and ``u_combiner``
 (45), both behind the long ``out_clk`` branch. Hold misses come from the
 same gap between the estimate and the routes.
+
+Detailed routing of ``top-6`` ran one pass (iteration 0) at 6 threads in
+2 hours 18 minutes, with a peak of 20.7 GB, and left 35,505 violations:
+10,000 end-of-line keep-outs, 7,511 markers to recheck, 6,864 shorts (511
+of them with VDD or VSS), 6,754 spacing misses and 2,493 end-of-line
+spacing misses, most of them on M2 (15,806) and M3 (9,929). Nearly half of
+them (15,997) lie within 50 um of the west edge, where the AXI and ISP
+ports and the west column meet. The ECO stage does not repair a route with
+markers, so it only extracted the routed wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - routing violations
+   * - global route, repaired
+     - -75.8
+     - -2.67
+     - -37.3
+     - not routed
+   * - detailed route, extracted
+     - -149.8
+     - -10.84
+     - -48.5
+     - 35,505
+
+On the extracted wires the misses are in ``u_axi`` (179 endpoints, worst
+``axi_wdata[21]`` at -149.8 ps), ``u_combiner`` (45), ``u_port_4`` (38, the
+SRAM's ``wd_in``) and a few in ``g_column[0]``, ``u_control`` and
+``u_port_1``. The final stage ran on the views of the tile from
+``tile-6``, whose pins are those of the views the top was routed on; its
+obstruction reaches 23 nm further east.
+
+On the extracted wires of the final top the tree reaches the top's
+registers at 559.9 to 721.0 ps (mean 611.9 ps, 96% from 567.6 to
+666.7 ps) at SS. The tiles' clock pins are reached at 314.4 to 354.0 ps,
+and with the 255.7 ps insertion of the ``tile-6`` views the tiles'
+registers at 570.1 to 609.7 ps, up to 42 ps before the top's mean, since
+the tree was balanced to the 265.7 ps of the earlier views.

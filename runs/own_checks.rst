@@ -11,8 +11,9 @@ Figures on the current layouts
 
 These figures come from the tile's floorplan and clock-tree databases and the
 top's floorplan and placement, all with wire parasitics estimated from
-placement, except the second tile row of ``check-clocks``, which reads the
-final tile of run ``tile-5`` with the sign-off's extracted parasitics.
+placement, except the later tile rows of ``check-clocks``, which read the
+final tiles of runs ``tile-5`` and ``tile-6`` with the sign-off's extracted
+parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -54,9 +55,16 @@ final tile of run ``tile-5`` with the sign-off's extracted parasitics.
        53.8 ps; FF 164.8 ps, skew 48.0 ps
      - insertion 300 ps, skew 44 ps
      - fail on skew at every corner
+   * - ``check-clocks``, tile
+     - final tile of ``tile-6`` with the sign-off's SPEF
+     - SS mean 270.2 ps (241.1 to 295.1), skew 54.0 ps; TT 202.1 ps, skew
+       44.8 ps; FF 165.2 ps, skew 39.7 ps
+     - insertion 300 ps, skew 44 ps
+     - fail on skew at SS and TT
    * - ``check-clocks``, top
      - top ``6_final.odb``
-     - none, the database does not exist
+     - not run on the final top of ``top-6``, which was written at the end
+       of the session
      - insertion 500 ps, skew 44 ps, tiles within 10 ps
      - fail (ORD-0007)
    * - ``flat-timing``

@@ -130,3 +130,13 @@ tile's abstract. The tile's ``tile-5`` row gives its extracted figures.
      - 3,354 routing violations, 91 deck markers
      - 8,128
      - ``eis_tile_route.rst``
+   * - top-6
+     - eis_top on the routed tile's views
+     - one pass of detailed routing, final database
+     - -149.8 (extracted)
+     - -10.84
+     - -48.5
+     - 0
+     - 35,505 routing violations
+     - not recorded
+     - ``eis_top_route.rst``

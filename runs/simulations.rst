@@ -104,10 +104,14 @@ chains by clock leaf, so the final chains differ from the placed ones. The
 same netlist is functionally wrong outside scan (see the record of run
 ``tile-5``), which a shift test does not see.
 
+The same command passed on the final tile of run ``tile-6``, rebuilt with
+the fixed restitching: 8 chains of 1,413 or 1,414 flops, every chain as
+traced. That netlist also passes gate simulation in the sign-off.
+
 Not run
 -------
 
-The top has no final netlist, so its scan simulation has run only on the
-placed top. ``make signoff`` now runs the scan simulation on both levels'
+The scan simulation has run on the placed top only, and not on the final
+top of run ``top-6``. ``make signoff`` now runs the scan simulation on both levels'
 final netlists. The top's scan simulation takes about
 11 minutes, longer than a short check should.

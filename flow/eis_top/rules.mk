@@ -96,13 +96,17 @@ $(TOP)/6_final.sum: $(top_views) $(top_tile_gds) FORCE
 $(TOP)/6_final.odb: $(TOP)/5_eco.odb $(TOP)/6_final.sum
 	@$(run) eis_top/6_final $(TOP)/logs/6_final.log \
 	  env $(top_flow_env) $(openroad_run) flow/eis_top/final.tcl
+
+$(TOP)/6_final.v $(TOP)/6_final.def $(TOP)/6_final.sdc: $(TOP)/6_final.odb
+
+# Stream in a rule of its own, so that a failed merge keeps the final
+# database. KLayout takes the output format from the file's extension.
+$(TOP)/6_final.gds: $(TOP)/6_final.odb
 	@$(run) eis_top/6_stream $(TOP)/logs/6_stream.log \
 	  klayout -b -zz -r flow/eis_top/stream.py \
-	    -rd design_def=$(TOP)/6_final.def -rd top=eis_top -rd gds_out=$(TOP)/6_final.gds.tmp \
+	    -rd design_def=$(TOP)/6_final.def -rd top=eis_top -rd gds_out=$(TOP)/6_final.tmp.gds \
 	    -rd lefs="$(top_tile_lef) $(top_sram_lefs)" -rd gds_in="$(top_tile_gds)"
-	@mv $(TOP)/6_final.gds.tmp $(TOP)/6_final.gds
-
-$(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/6_final.def $(TOP)/6_final.sdc: $(TOP)/6_final.odb
+	@mv $(TOP)/6_final.tmp.gds $@
 
 # Hand-off views: each timing view and its parasitics in a session of one
 # corner
@@ -130,7 +134,7 @@ top-place: $(TOP)/3_place.odb
 top-clock: $(TOP)/4_clock.odb
 top-route: $(TOP)/5_route.odb
 top-eco: $(TOP)/5_eco.odb
-top-final: $(TOP)/6_final.odb
+top-final: $(TOP)/6_final.odb $(TOP)/6_final.gds
 top-views: $(top_handoff)
 
 # The top's constraints against its synthesized netlist

@@ -35,7 +35,7 @@ a failing test. The top's outline at freeze is 492.156 x 327.780 um
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C, 5% OCV | 0.888 ns | tile, final and extracted: WNS -3.4 ps on 5 endpoints, hold +2.4 ps at FF (sign-off: -3.4 ps, hold +5.3 ps) | `tile-6`, `runs/eis_tile_route.rst` |
-| top timing before detailed routing | within 45 ps of 0.888 ns | after global routing and repair WNS -64.1 ps, hold -41.8 ps at FF (estimate) | `top-5`, `runs/eis_top_route.rst` |
+| top timing before detailed routing | within 45 ps of 0.888 ns | after global routing and repair WNS -75.8 ps, hold -37.3 ps at FF (estimate); after one pass of detailed routing, extracted, WNS -149.8 ps, hold -48.5 ps | `top-6`, `runs/eis_top_route.rst` |
 | throughput | at least 1.272 samples a cycle | 1.309 (`workload` bench run, 200-cycle read latency) | `signoff run --only bench` |
 | tile size | about 25,000 cells | 42,249 cells from synthesis at `CYCLES_PER_SAMPLE` 4, 45,574 routed | `tile-6` |
 | top's own logic | about 16,000 cells | 46,279 from synthesis, 51,553 placed | `top-3` |
@@ -45,7 +45,7 @@ a failing test. The top's outline at freeze is 492.156 x 327.780 um
 | channels between tiles | at most 12 um | 6.000 um | `make check-channels` |
 | SLVT share | at most 32% of cells | tile 1.34%, top 0%, engine 1.18% (before routing) | `make check-slvt`, `runs/own_checks.rst` |
 | tile clock tree | 300 ps mean insertion, 44 ps skew | 270.2 ps mean, 54.0 ps skew at SS and 44.8 ps at TT on extracted wires (skew missed); 165.2 ps and 39.7 ps at FF | `make check-clocks` on `tile-6` |
-| top clock tree | 500 ps mean insertion, 44 ps skew | 621 ps mean, 87 ps over 96% of the registers at SS (missed), 9,896 hold buffers | `top-5`, `runs/eis_top_route.rst` |
+| top clock tree | 500 ps mean insertion, 44 ps skew | 611.9 ps mean, 99.1 ps over 96% of the registers at SS on the extracted final top (missed); tiles' registers 570.1 to 609.7 ps | `top-6`, `runs/eis_top_route.rst` |
 | cache read, uncontended | at most 7 cycles | 7 cycles, every one of 4,541 reads | `make check-latency`, `runs/simulations.rst` |
 | through-bus latency | exactly 2 cycles | 2 cycles, 3,367 words | `make check-latency` |
 | scan chains | every flop on a chain | 8 tile chains of 1,413 or 1,414 flops, also on the final tile netlist of `tile-6`; 9 top chains on the placed top, none broken | `make sim-scan`, `runs/simulations.rst` |
