@@ -22,8 +22,9 @@ synthesized one and passes every bench case in gate simulation. The run
 failed on five pending rows that no longer had anything to cover and on 3
 clock pins over the clock slew limit at TT; detailed routing left 3,354
 violations, which cause the DRC markers and LVS shorts. The top has been
-routed in detail for one pass on the routed tile's views (run `top-6`), but
-has no GDS or sign-off run yet.
+routed in detail for one pass on the routed tile's views (run `top-6`),
+leaving 35,505 violations, and its final database and GDS with the tiles'
+layout merged were written, but it has had no whole sign-off run.
 `signoff/pending` lists every open item with its figure.
 
 The RTL is frozen. Later RTL changes need a reason from a report, a review or
