@@ -38,9 +38,17 @@ foreach lib $blackbox_libs {
 read_slang -D SYNTHESIS --ignore-assertions --keep-hierarchy --top $top {*}$blackbox_args {*}$rtl_files
 hierarchy -check -top $top
 
+# Map register arrays to flops word by word. Left to synth, memory_share
+# packs two words into one and the flops lose the names that the RTL check
+# pairs them by.
+yosys proc
+memory_collect
+memory_map
+
 # Synthesize with the hierarchy kept, without the kit's adder cells and
-# with Kogge-Stone carry trees
-synth -top $top -run :check -noabc -extra-map +/choices/kogge-stone.v
+# with Kogge-Stone carry trees. State registers keep their RTL encoding,
+# since a recoded one without reset has no partner in the RTL check.
+synth -top $top -run :check -noabc -nofsm -extra-map +/choices/kogge-stone.v
 
 # Name every flop after its register bit. A purge before this would drop
 # the register's name wherever it also drives a port.

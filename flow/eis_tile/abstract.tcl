@@ -38,9 +38,38 @@ if {$routed} {
   estimate_parasitics -placement
 }
 
+# The abstract blocks each occupied layer over the bounding box of the
+# tile's shapes, which moves by a few nanometres whenever the tile is routed
+# again, so that a top placed on one route's abstract no longer matches the
+# next route's views. Widen every obstruction to the die, which holds every
+# shape of every route; the pins, all on the south edge, are unchanged.
+proc cover_die_with_obstructions {lef} {
+  set die [[ord::get_db_block] getDieArea]
+  set units [[ord::get_db_block] getDefUnits]
+  set box [format "%.3f %.3f %.3f %.3f" {*}[lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] \
+    {expr {double($value) / $units}}]]
+  set file [open $lef]
+  set text [read $file]
+  close $file
+  if {![regexp -indices {\n  OBS\n.*?\n  END\n} $text span]} {
+    error "$lef has no obstruction section"
+  }
+  lassign $span first last
+  set section [string range $text $first $last]
+  set count [regsub -all -line {^(\s*RECT)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s*;} $section "\\1  $box ;" section]
+  if {$count == 0} {
+    error "$lef has no obstruction rectangle"
+  }
+  set file [open $lef w]
+  puts -nonewline $file [string replace $text $first $last $section]
+  close $file
+  puts "widened $count obstructions of $lef to the die, $box"
+}
+
 # Write the views
 write_timing_model -library_name eis_tile_$corner -cell_name eis_tile $abstract_dir/eis_tile_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $abstract_dir/eis_tile.lef
+  cover_die_with_obstructions $abstract_dir/eis_tile.lef
 }
 puts "wrote the $corner views of $database in $abstract_dir"
