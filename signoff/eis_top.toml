@@ -117,16 +117,71 @@ lib = { slow = "build/eis_tile/views/eis_tile_slow.lib", typical = "build/eis_ti
 
 # Scan flops and chains
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "eis_tile/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps every flop for a scan flop and stitches the chains after global placement"
+reason = "the flow swaps every flop for a scan flop and stitches the chains after global placement, also through the tiles' scan_in pins, which a tile reads only in shift (its own equivalence check holds scan_en at 0 in the same way)"
 
 # Lockup latches where a chain enters and leaves a tile
 [[allow]]
 what = "latch"
 names = ["scan_lockup_in_*", "scan_lockup_out_*"]
 reason = "each chain passes from the top's clock tree into a tile's and back, and a latch on the launching side's clock holds the data for half a period across the skew between them"
+
+# AXI fields fixed by single-beat transfers
+[[allow]]
+what = "constant_output"
+names = ["axi_arlen", "axi_arsize", "axi_arburst", "axi_awid", "axi_awlen", "axi_awsize", "axi_awburst", "axi_wlast"]
+reason = "every read and write is one 32-byte INCR beat and every write uses ID 0, so ARLEN and AWLEN are always 0, ARSIZE and AWSIZE 5, ARBURST and AWBURST 1, AWID 0 and WLAST 1 (Lignite-EIS interface, section Ports of eis_top)"
+
+# Byte address bits below the register word
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]"]
+reason = "registers are 32 bits wide at 4-byte steps and bits 1:0 of the APB byte address are ignored (Lignite-EIS interface, sections Ports of eis_top and Registers)"
+
+# APB access phase, known from the slave's own state
+[[allow]]
+what = "unread_input"
+names = ["apb_enable"]
+reason = "the APB slave leaves its idle state only on apb_sel and answers with a registered apb_ready one or more pclk cycles later, so apb_ready is never high in a setup phase. The cycle in which the master takes apb_ready is spent in a respond state that ignores apb_sel, so the slave next sees apb_sel in a new setup phase, and apb_enable adds nothing that it needs."
+
+# AXI response fields that single-ID, single-beat traffic leaves fixed
+[[allow]]
+what = "unread_input"
+names = ["axi_bid", "axi_rlast"]
+reason = "every write is issued with AWID 0, so every B response carries BID 0 and the write combiner only counts them, and every read is one beat, so every R beat is the last of its burst (Lignite-EIS interface, section Ports of eis_top)"
+
+# APB register handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_apb_slave.req", "u_control.u_regfile.core_ack"]
+reason = "request and acknowledge of the four-phase register handshake (Design review, finding R6) are levels that each change only after the other side's level has been seen, and each is taken by a two-stage eis_sync on the far side"
+
+# Core reset state seen from the APB side
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_regfile.core_ready"]
+reason = "a level that is low while the core is in reset, taken by a two-stage eis_sync that presetn sets to 1, and used only to answer accesses with apb_slverr and no effect until the core runs (Lignite-EIS interface, sections Where requests meet and Reset lengths). It resets nothing in the pclk domain."
+
+# Read select, sampled in every cycle
+[[crossing]]
+scheme = "other"
+from = ["u_control.u_apb_slave.held_addr"]
+to = ["u_control.u_regfile.read_select"]
+reason = "the one-hot read select is registered from held_addr in every clk cycle with no enable, so it can catch the held access while it changes. Only resp_rdata and param_data use it. resp_rdata takes the select registered on the edge that raises command_valid, two clk edges after the request's synchronizer took req, by when held_addr has settled. param_data reaches the broadcast bus only from selects registered while hold is high, which do not depend on held_addr."
+
+# Held access, core side
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_apb_slave.held_addr", "u_control.u_apb_slave.held_wdata", "u_control.u_apb_slave.held_write"]
+reason = "loaded on the pclk edge that raises req and not again until the acknowledge has been seen low, so the access is stable whenever command_valid, which follows the request's synchronizer, opens a register's clock gate or enable with it (Design review, finding R6)"
+
+# Response, APB side
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_regfile.resp_rdata", "u_control.u_regfile.resp_err"]
+reason = "loaded on the clk edge that raises core_ack and not again before the next request, so they are stable when the APB slave takes them on finish, which follows the acknowledge's synchronizer (Design review, finding R6)"
 
 # Coverage points that no input reaches
 [[coverage.exclude]]
