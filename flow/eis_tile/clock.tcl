@@ -35,6 +35,26 @@ report_clock_tree 4_1_tree
 order_scan_chains_by_clock 8 10.0
 estimate_parasitics -placement
 
+# Buffer each scan_out port that the restitching left on its last flop's
+# output, beside the port. That flop's QN also drives functional logic.
+set block [ord::get_db_block]
+for {set chain 0} {$chain < 8} {incr chain} {
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set driver ""
+  foreach iterm [[$port getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  if {![string match BUF* $driver]} {
+    lassign [$port getFirstPinLocation] found x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_ports "scan_out\[$chain\]"] \
+      -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 2.0}]] \
+      -buffer_name scan_out_buffer_$chain -net_name scan_out_net_$chain
+  }
+}
+estimate_parasitics -placement
+
 # Repair setup, then hold. Hold inside the tile reads 4 to 6 ps worse in
 # flat timing across the top than here, so the functional paths keep 8 ps.
 # The kit's delay cells, which the small drives' ban would keep out, are

@@ -11,11 +11,11 @@ set ::clock_tree_built 1
 read_constraints $sdc_file func
 set_routing_layers -signal [join $route_layers -] -clock M4-[lindex $route_layers 1]
 
-# Route on the global route's guides and stop after the third pass
-# (iteration 2). At this density a pass takes about an hour, and the third
-# removed only a fifth of what the second left, so what is left goes to the
-# open items.
-detailed_route -output_drc $reports_dir/5_route.drc.rpt -verbose 1 -droute_end_iter 2
+# Route on the global route's guides and stop after the second pass
+# (iteration 1). At this density a pass takes about an hour. In run tile-6
+# the second pass took the violations from 19,311 to 4,047 and a third only
+# to 3,354, so what the second leaves goes to the open items.
+detailed_route -output_drc $reports_dir/5_route.drc.rpt -verbose 1 -droute_end_iter 1
 set violations 0
 if {[file exists $reports_dir/5_route.drc.rpt]} {
   set file [open $reports_dir/5_route.drc.rpt]
