@@ -45,6 +45,11 @@ set_propagated_clock [all_clocks]
 global_connect
 detailed_placement
 
+# Split leaves that reach registers over 50 um away
+set placed [placed_cells]
+puts "[split_far_leaves 50.0 25.0] buffers added beside far registers"
+legalize_new_cells $placed
+
 # Balance the branches at the registers' median arrival. The tree builder
 # balances each clock gate as one sink, without the subtree behind it, so
 # the gates with a few hundred registers come up to 100 ps late. Those

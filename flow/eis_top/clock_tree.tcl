@@ -741,3 +741,67 @@ proc advance_gated_branches {target} {
   estimate_parasitics -placement
   return $moved
 }
+
+# Give each group of registers that sits far from its leaf buffer a buffer
+# of its own beside it, driven from the leaf buffer's input. The tree
+# builder clustered a few small gated trees across the spine, so that one
+# leaf buffer drove flops 100 um away with a slew of 250 ps after global
+# routing. The new buffer is a sibling of the leaf, at the same level.
+# Returns the number of buffers added.
+proc split_far_leaves {limit radius} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $limit]
+  set radius [ord::microns_to_dbu $radius]
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set input [[$driver findITerm A] getNet]
+    if {$input eq "NULL"} continue
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+      if {![regexp {^(SDF|DFF|ASYNC)} [[[$iterm getInst] getMaster] getName]]} continue
+      if {[driver_distance $net $iterm] > $limit} {
+        lappend far $iterm
+      }
+    }
+    while {[llength $far]} {
+      lassign [[lindex $far 0] getAvgXY] found seed_x seed_y
+      set group {}
+      set rest {}
+      foreach iterm $far {
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $radius} {
+          lappend group $iterm
+        } else {
+          lappend rest $iterm
+        }
+      }
+      set far $rest
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $group {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      incr added
+      set buffer [odb::dbInst_create $block [$driver getMaster] clock_far_$added]
+      set leaf [odb::dbNet_create $block clock_far_${added}_net]
+      $leaf setSigType CLOCK
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $leaf
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+      puts [format "%s: %d registers up to %.1f um away moved to clock_far_%d" [$net getName] [llength $group] \
+        [ord::dbu_to_microns [tcl::mathfunc::max {*}[lmap iterm $group {driver_distance $leaf $iterm}]]] $added]
+    }
+  }
+  return $added
+}

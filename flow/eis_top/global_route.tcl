@@ -47,23 +47,27 @@ proc repair_step {step} {
   }
   legalize_wide
 }
+
+# Repair hold first, on the placement estimate, then slew, capacitance and
+# setup on the global routes. The incremental router reroutes every net
+# that repair changes, so that the final routes are those that repair
+# timed. In run top-6 a full route after the hold repair took setup from
+# -0.2 ps back to -75.8 ps.
+#
+# On the global routes hold repair had added about 20 buffers after half an
+# hour, with the incremental router and without it, against 2,366
+# endpoints to repair. The margin of 15 ps covers the later clock at the
+# leaves once routed: in run top-6 the AXI read data registers' clock came
+# 89 ps after the tree's mean at FF on the extracted route, and their inputs
+# missed hold by up to 24 ps. Setup repair keeps the hold buffers.
 global_route -start_incremental
-repair_step repair_design
-repair_step {repair_timing -setup -skip_pin_swap}
-global_route -end_incremental -congestion_report_file $reports_dir/5_2_congestion.rpt
-estimate_parasitics -global_routing
-report_stage_timing 5_2_setup
-
-# Repair hold on the placement estimate. On the global routes hold repair
-# had added about 20 buffers after half an hour, with the incremental router
-# and without it, against 2,366 endpoints to repair.
 estimate_parasitics -placement
-repair_step {repair_timing -hold -hold_margin 5 -max_buffer_percent 50}
+repair_step {repair_timing -hold -hold_margin 15 -max_buffer_percent 50}
+estimate_parasitics -global_routing
+repair_step repair_design
+repair_step {repair_timing -setup -skip_pin_swap -skip_buffer_removal}
+global_route -end_incremental -congestion_report_file $reports_dir/5_2_congestion.rpt
 check_placement -verbose
-
-# Route the repaired design again. The route may keep some local overflow,
-# which the congestion report places and detailed routing resolves.
-global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $reports_dir/5_2_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_timing 5_2_repair
 puts [format "5_2_repair: worst hold slack %.1f ps at the fast corner" [worst_slack -min -corner fast]]
