@@ -87,6 +87,13 @@ sources.VSS = [
   ["M9", 459.0, 37.2], ["M9", 459.0, 43.2], ["M9", 459.0, 49.2], ["M9", 459.0, 80.4], ["M9", 459.0, 86.4], ["M9", 459.0, 92.4],
   ["M9", 459.0, 123.6], ["M9", 459.0, 129.6], ["M9", 459.0, 135.6], ["M9", 459.0, 166.8], ["M9", 459.0, 172.8], ["M9", 459.0, 178.8],
   ["M9", 459.0, 210.0], ["M9", 459.0, 216.0], ["M9", 459.0, 222.0], ["M9", 459.0, 253.2], ["M9", 459.0, 259.2], ["M9", 459.0, 265.2],
+  # the northern row, whose pads also lie on the die
+  ["M9", 27.0, 296.4], ["M9", 27.0, 302.4], ["M9", 27.0, 308.4], ["M9", 70.2, 296.4], ["M9", 70.2, 302.4], ["M9", 70.2, 308.4],
+  ["M9", 113.4, 296.4], ["M9", 113.4, 302.4], ["M9", 113.4, 308.4], ["M9", 156.6, 296.4], ["M9", 156.6, 302.4], ["M9", 156.6, 308.4],
+  ["M9", 199.8, 296.4], ["M9", 199.8, 302.4], ["M9", 199.8, 308.4], ["M9", 243.0, 296.4], ["M9", 243.0, 302.4], ["M9", 243.0, 308.4],
+  ["M9", 286.2, 296.4], ["M9", 286.2, 302.4], ["M9", 286.2, 308.4], ["M9", 329.4, 296.4], ["M9", 329.4, 302.4], ["M9", 329.4, 308.4],
+  ["M9", 372.6, 296.4], ["M9", 372.6, 302.4], ["M9", 372.6, 308.4], ["M9", 415.8, 296.4], ["M9", 415.8, 302.4], ["M9", 415.8, 308.4],
+  ["M9", 459.0, 296.4], ["M9", 459.0, 302.4], ["M9", 459.0, 308.4],
 ]
 
 # One SDC for each mode
