@@ -56,13 +56,12 @@ proc repair_step {step} {
 #
 # On the global routes hold repair had added about 20 buffers after half an
 # hour, with the incremental router and without it, against 2,366
-# endpoints to repair. The margin of 15 ps covers the later clock at the
-# leaves once routed: in run top-6 the AXI read data registers' clock came
-# 89 ps after the tree's mean at FF on the extracted route, and their inputs
-# missed hold by up to 24 ps. Setup repair keeps the hold buffers.
+# endpoints to repair. The margin stays at 5 ps: at 15 ps, 13,914
+# endpoints took 11,497 buffers, most of them on scan links. Setup repair
+# keeps the hold buffers.
 global_route -start_incremental
 estimate_parasitics -placement
-repair_step {repair_timing -hold -hold_margin 15 -max_buffer_percent 50}
+repair_step {repair_timing -hold -hold_margin 5 -max_buffer_percent 50}
 estimate_parasitics -global_routing
 repair_step repair_design
 repair_step {repair_timing -setup -skip_pin_swap -skip_buffer_removal}
