@@ -26,6 +26,15 @@ save_stage 3_1_global
 estimate_parasitics -placement
 report_stage_timing 3_1_global
 
+# Give each tied input its own tie cell. Synthesis leaves one tie cell for
+# every constant, and in run top-6 that TIELO drove 164 pins across the
+# whole die at 2.3 ns of slew, since repair_design leaves constant nets alone.
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout -separation 0.5 $library/$cell/$port
+}
+estimate_parasitics -placement
+
 # Buffer ports and repair slew, capacitance and fanout
 buffer_ports
 repair_design
