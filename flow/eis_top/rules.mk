@@ -3,9 +3,10 @@
 TOP_DESIGN ?= designs/eis_top.json
 TOP := build/eis_top
 
-# Every OpenROAD step of the top runs on the same 6 threads, so that a rerun
-# repeats its result
+# Every OpenROAD step of the top runs on the same 6 threads, and detailed
+# routing on 10, so that a rerun repeats its result
 TOP_THREADS := 6
+TOP_ROUTE_THREADS := 10
 
 # The tile is a black box here, timed by its views, so its own RTL stays out
 TOP_RTL := $(filter-out rtl/tile/eis_tile.sv,$(shell $(PYTHON) flow/common/design_files.py $(TOP_DESIGN)))
@@ -77,7 +78,7 @@ $(TOP)/5_route.sum: $(top_views) FORCE
 
 $(TOP)/5_route.odb: $(TOP)/5_2_repair.odb $(TOP)/5_route.sum
 	@$(run) eis_top/5_route $(TOP)/logs/5_route.log \
-	  env $(top_flow_env) $(openroad_run) flow/eis_top/route.tcl
+	  env $(top_flow_env) THREADS=$(TOP_ROUTE_THREADS) $(openroad_run) flow/eis_top/route.tcl
 
 # ECO round on the routed database, timed with extracted parasitics
 $(TOP)/5_eco.sum: $(top_views) FORCE
