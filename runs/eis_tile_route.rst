@@ -341,3 +341,101 @@ pass in every item, and clocks is open under its new row.
    OPEN  clocks       8 of 10 items passed
    PASS  power        3 of 3 items passed
    PASS  ir           2 of 2 items passed
+
+Run tile-7
+----------
+
+This run rebuilt the whole tile from synthesis with four changes, at the
+same thread counts (``make tile-views``):
+
+- Synthesis maps register arrays to flops word by word before ``synth``
+  and keeps state encodings (``-nofsm``), so that the rtl check can pair
+  the phase rings of ``u_coord`` and ``u_lookup.look_index_q``. The netlist
+  has 42,194 cells and 11,306 flops, against 42,230 and 11,307 before.
+- The clock tree stage buffers each ``scan_out`` port that restitching
+  leaves on its last flop's output. All 8 ports got a BUFx2 beside the
+  port.
+- Detailed routing stops after its second pass. The third pass of
+  ``tile-6`` took an hour to remove 693 of 4,047 violations.
+- The abstract's obstructions cover the whole die, so that the LEF of the
+  views no longer moves by a few nanometres with each route. The top
+  placed on the ``tile-6`` views then holds the same LEF as this run's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - cells
+     - routing violations
+   * - placement
+     - 7.4
+     - 0
+     - 0.2
+     - 42,664
+     - not routed
+   * - clock tree
+     - 10.1
+     - 0
+     - 7.6
+     - 45,845
+     - not routed
+   * - global route, repaired
+     - -1.4
+     - -1.4
+     - 8.0
+     - 45,906
+     - not routed
+   * - detailed route, extracted
+     - -13.8
+     - -29.7
+     - -3.8
+     - 45,906
+     - 13,867, then 3,978
+   * - final, extracted
+     - -13.8
+     - -29.7
+     - -3.8
+     - 45,906
+     - 3,978
+
+Detailed routing took 2 hours 8 minutes at 8 threads for two passes. On the
+extracted wires the tree reaches the registers at 244.4 to 285.6 ps (mean
+264.1 ps, 41.2 ps apart) at SS and at 141.1 to 170.0 ps at FF. The slice
+check (3,191 bits, none outside their columns), the floorplan check and the
+scan shift simulation (8 chains of 1,413 or 1,414 flops) pass on the final
+database and netlist.
+
+The whole sign-off run (``signoff run signoff/eis_tile.toml -j 4
+--record``, 76 minutes) ended in ``SIGNOFF FAIL``: 20 checks passed, and
+clocks failed only on its pending row, since no clock pin is over the slew
+limit any more. The rtl check now passes in every item, so synthesis no
+longer hides registers from it. Power is 25.68 mW on the workload at TT and
+IR drop 0.53% on VDD and 0.50% on VSS.
+
+.. code-block:: text
+
+   SIGNOFF FAIL eis_tile (not signed off): 20 passed; failed: clocks; open:
+   routing, drc, lvs, slack, electrical
+
+   PASS  rtl          6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  gatesim      20 of 20 items passed
+   OPEN  slack        27 of 30 items passed
+         fail setup/func/SS: -0.01383 ns, 3 of 22813 endpoints miss
+         fail hold/func/FF: -0.003251 ns, scan_in[3] to u_queue.g_entry[12].pos_x_q[15]/SI
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 26 pins over; worst _38444_/C 0.3484 ns (at most 0.32)
+   OPEN  lvs          6 of 7 items passed
+         fail shorts: 168 shorts
+   OPEN  drc          3 of 9 items passed (129 markers in 6 rules)
+
+Against ``tile-6`` the tile gained the rtl check, the port buffers and the
+clock slew, and lost 10.4 ps of setup and 8.6 ps of hold at sign-off.
+Detailed routing left 69 violations fewer after two passes than ``tile-6``
+did, and 624 more than ``tile-6`` left after its third. The setup misses are on the path from ``u_coord.mat_row_q`` into the
+first stage of ``u_m20``, and the hold miss is on a scan input, which the
+flow's shift repair left at 4 ps of margin on the placement estimate. No
+ECO round was run.

@@ -2,15 +2,31 @@ name,figure,value
 eis_tile,bench_job_end_ns,23230.1
 eis_tile,bench_job_start_ns,998.1
 eis_tile,bench_samples_per_cycle,1.309
-eis_tile,cell_area_um2,8127.74
+eis_tile,cell_area_um2,8163.62
 eis_tile,core_area_um2,12815.5
 eis_tile,die_area_um2,13309.6
 eis_tile,excepted_endpoints,0
 eis_tile,exceptions,1
-eis_tile,hold_slack_ns,0.005311
+eis_tile,hold_slack_ns,-0.003251
 eis_tile,period_ns,0.888
-eis_tile,power_mw,25.6196
-eis_tile,setup_slack_ns,-0.003404
-eis_tile,synth_cells,42249
-eis_tile,timed_endpoints,45808
-eis_tile,wire_length_um,363405
+eis_tile,power_mw,25.6796
+eis_tile,setup_slack_ns,-0.01383
+eis_tile,synth_cells,42213
+eis_tile,timed_endpoints,45804
+eis_tile,wire_length_um,361196
+eis_top,bench_job_end_ns,23230.1
+eis_top,bench_job_start_ns,998.1
+eis_top,bench_samples_per_cycle,1.309
+eis_top,cell_area_um2,12189
+eis_top,core_area_um2,161319
+eis_top,die_area_um2,161319
+eis_top,excepted_endpoints,4584
+eis_top,exceptions,12
+eis_top,hold_slack_ns,-0.048529
+eis_top,max_delays_ns,2.22
+eis_top,period_ns,0.888
+eis_top,power_mw,350.063
+eis_top,setup_slack_ns,-0.149808
+eis_top,synth_cells,46296
+eis_top,timed_endpoints,85770
+eis_top,wire_length_um,977616
