@@ -226,3 +226,154 @@ outputs (AXI burst and length fields among them) and unread inputs (low
 APB address bits, ``apb_enable``, ``axi_bid`` and others) have not been
 checked against the specification yet. No other check of the sign-off has
 run on the top.
+
+Sign-off run of top-6
+---------------------
+
+The whole sign-off ran once on the final top of ``top-6`` (``signoff run
+signoff/eis_top.toml -j 4 --record``, 2 hours 26 minutes, most of it the
+deck's 330 windows). It ended in ``SIGNOFF FAIL``: 12 checks passed, and
+gatesim, antenna, power, corners and parasitics failed only on pending rows
+that no longer had anything to cover.
+
+.. code-block:: text
+
+   OPEN  equiv        5 of 6 items passed
+         fail macros: 64 of 2850 macro inputs differ: u_tile_7/scan_in[1] ...
+   OPEN  rtl          4 of 6 items passed
+         fail registers: 52 of 20057 registers' next states differ
+   OPEN  structure    5 of 7 items passed
+   OPEN  crossings    1 of 2 items passed
+         fail unlisted/func: 1782 crossings with no [[crossing]] entry
+   OPEN  ir           0 of 2 items passed
+         fail drop/VDD: 3.7176 % (at most 2) at u_port_7.u_bank_even.u_ram
+         fail drop/VSS: 5.8221 % (at most 2) at u_control.u_attitude.u_table.u_ram
+   OPEN  slack        29 of 36 items passed
+         fail setup/func/SS: -0.14981 ns; 270 of 42191 endpoints miss
+         fail hold/func/FF: -0.048529 ns; 325 of 42190 endpoints miss
+   OPEN  clocks       12 of 16 items passed
+         fail port_skew/func/SS/clk: 0.054186 ns (at most 0.0444)
+         fail slew/func/TT: 180.07 ps (at most 60), u_combiner.u_address.out_tag[2]
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 435 pins over; worst u_axi.axi_awaddr[0]$_DFF_P_/D 2.28 ns
+
+Each miss led to a change that later runs carry:
+
+- The tiles' ``scan_in`` pins are stitched after synthesis, so the
+  equivalence and rtl checks now hold them at 0 with ``scan_en``.
+- The crossings between ``pclk`` and ``clk`` and the constant or unread
+  ports are listed with their reasons in the sign-off configuration. On the
+  ``top-6`` layout, structure and crossings then leave nothing unlisted,
+  and equivalence passes in every item.
+- The supply model had left out the northern row of VSS bumps, whose pads
+  lie on the die.
+- One TIELO cell from synthesis drove 164 pins across the die, the cause of
+  the 2.28 ns slew. The placement stage now gives each tied input its own
+  tie cell, but no run has used it yet.
+- The long ``out_clk`` leaf behind the setup and clock slew misses is
+  split in ``top-7``.
+
+Run top-7
+---------
+
+This run rebuilt the top from synthesis, with the synthesis script of
+``tile-7``, on a copy of the ``tile-6`` views whose LEF covers the whole
+die and so equals the ``tile-7`` LEF. The final stage ran on the ``tile-7``
+views. Two changes went into the clock tree and global routing.
+
+The clock tree stage gives each group of registers over 50 um from its
+leaf buffer a sibling buffer beside the group, driven from the leaf's input
+net. It added 7 buffers, among them the ``out_clk`` and ``u_work_gate``
+leaves of ``u_combiner.u_address`` that ``top-6`` had left 95 and 74 um
+long.
+
+Global routing repairs hold first on the placement estimate and then slew,
+capacitance and setup on the global routes, all inside one incremental
+route, and no longer routes everything again after hold repair. A first
+try with a 15 ps hold margin took 11,497 buffers for 13,914 endpoints,
+most of them scan links, and was stopped before detailed routing. The run
+went on with 5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - routing violations
+   * - placement
+     - 8.5
+     - 0
+     - not recorded
+     - not routed
+   * - clock tree
+     - 0.0
+     - 0
+     - 3.0
+     - not routed
+   * - global route, repaired
+     - -1.0
+     - 0.00
+     - -36.8
+     - not routed
+   * - detailed route, extracted
+     - -75.3
+     - -4.03
+     - -42.1
+     - 34,361
+
+The first start of detailed routing was killed by the kernel for lack of
+memory after 14 minutes, while the tile's detailed routing and the sign-off
+run of ``top-6`` were also in memory. It ran again at 10 threads (now
+pinned as the top's routing thread count) and took 77 minutes for one pass,
+against 2 hours 18 minutes at 6 threads in ``top-6``. On the extracted
+wires the setup misses are in ``u_axi`` (119 endpoints, worst
+``axi_wdata[164]``), the top's own ``enc_data`` outputs (36), ``u_control``
+(7) and the SRAM write data of ``u_port_0`` and ``u_port_1``.
+
+The final stage ran on the ``tile-7`` views and merged their GDS (221
+cells). On the extracted final top the tree reaches the top's registers at
+547.3 to 713.0 ps (mean 612.5 ps, 96% from 573.2 to 669.9 ps) at SS, and
+the tiles' registers at 578.6 to 620.4 ps with the 248.3 ps insertion of
+the ``tile-7`` views.
+
+The whole sign-off run (``signoff run signoff/eis_top.toml -j 10
+--record``, 73 minutes) ended in ``SIGNOFF FAIL``: 20
+checks passed, and rtl failed only on its pending row, which was removed.
+The macros check now passes, since the layout's LEF is the one in the views,
+and so do structure, crossings and equivalence with the new declarations.
+
+.. code-block:: text
+
+   SIGNOFF FAIL eis_top (not signed off): 20 passed; failed: rtl; open:
+   routing, ir, drc, lvs, slack, clocks, electrical, levels
+
+   OPEN  slack        28 of 36 items passed
+         fail setup/func/SS: -0.075306 ns, out_tag[2] to u_axi.axi_wdata[164]; 177 endpoints
+         fail hold/func/FF: -0.042099 ns, u_control.u_regfile.cam_q[62] to u_control.u_attitude.pc[0]/SI; 532 endpoints
+   OPEN  clocks       11 of 16 items passed
+         fail port_skew/func/SS/clk: 0.081711 ns (at most 0.0444), 274 of 3002 port registers
+         fail slew/func/TT: 216.2 ps (at most 60), scan_lockup_out_7/CLK
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 402 pins over; worst 1.921 ns
+   OPEN  ir           0 of 2 items passed
+         fail drop/VDD: 3.5059 % (at most 2) at u_port_7.u_bank_even.u_ram
+         fail drop/VSS: 3.3543 % (at most 2) at u_control.u_attitude.u_table.u_ram
+   OPEN  lvs          5 of 7 items passed (2,284 shorts, 32 shapes missing from the GDS)
+   OPEN  drc          2 of 26 items passed (45,234 markers)
+
+Against ``top-6``, setup improved from -149.8 to -75.3 ps and the
+endpoints from 270 to 177, the VSS drop from 5.82 to 3.35% with the
+northern bump row, and the clock slew misses from 13 pins to 2. Hold at FF
+has more failing endpoints (532 against 325), most of them scan inputs.
+The electrical misses stay, since the tie cell change came after this
+run's placement. The port skew is now led by ``u_control.u_regfile.irq``,
+and the two clock slew misses are the exit lockup latch of chain 7, which
+hangs on a long wire from its tile's clock pin.
+
+``make flat-timing`` on the final netlists of ``top-7`` and ``tile-7``
+found a worse path than either level alone: -154.9 ps at SS into
+``u_tile_3``'s reset register ``rst_q``, across the tile's boundary, which
+the top's run with the tile's timing view reads as met. Hold is -24.2 ps at
+SS and -42.1 ps at FF, with -26.2 ps on paths across the boundary.

@@ -62,16 +62,38 @@ parasitics.
      - insertion 300 ps, skew 44 ps
      - fail on skew at SS and TT
    * - ``check-clocks``, top
-     - top ``6_final.odb``
-     - not run on the final top of ``top-6``, which was written at the end
-       of the session
+     - final top of ``top-6`` with the sign-off's SPEF, tiles of ``tile-6``
+     - SS mean 567.4 ps (293.9 to 670.2), skew 376.3 ps; TT 428.0 ps, skew
+       290.8 ps; FF 350.1 ps, skew 246.1 ps; tiles up to 37.6 ps early against the
+       top's registers, 9 of 24 within 10 ps
      - insertion 500 ps, skew 44 ps, tiles within 10 ps
-     - fail (ORD-0007)
+     - fail on insertion at SS, skew and alignment
+   * - ``check-clocks``, tile
+     - final tile of ``tile-7`` with the sign-off's SPEF
+     - SS mean 264.1 ps (244.4 to 285.6), skew 41.2 ps; TT 197.7 ps, skew
+       32.4 ps; FF 161.9 ps, skew 30.8 ps
+     - insertion 300 ps, skew 44 ps
+     - pass
+   * - ``check-clocks``, top
+     - final top of ``top-7`` with the sign-off's SPEF, tiles of ``tile-7``
+     - SS mean 568.0 ps (310.0 to 659.6), skew 349.6 ps; TT 428.5 ps, skew
+       285.6 ps; FF 350.6 ps, skew 251.8 ps; 13 of 24 tile alignments
+       within 10 ps, worst 44.8 ps
+     - insertion 500 ps, skew 44 ps, tiles within 10 ps
+     - fail on insertion at SS, skew and alignment
    * - ``flat-timing``
      - both synthesized netlists, ideal clocks, no SPEF
      - ``func`` SS setup +63.9 ps, hold -14.4 ps; FF hold -19.9 ps
      - no negative slack
      - fail (no hold repair in a synthesized netlist)
+   * - ``flat-timing``
+     - final netlists and SPEF of ``top-6`` and ``tile-6``, one SPEF per tile
+       instance
+     - ``func`` SS setup -149.8 ps, hold -21.8 ps; FF hold -48.5 ps; paths
+       across the tiles' boundary: SS setup -131.5 ps, FF hold -4.8 ps;
+       ``shift`` setup met, hold as in ``func``
+     - no negative slack
+     - fail
 
 The tile's first tree misses its insertion and skew targets at SS; the figure
 rests on estimated wires and is listed in ``signoff/pending``. The flat
@@ -117,3 +139,13 @@ at the registers' clock pins.
 ``make signoff`` passes a level only on ``SIGNOFF PASS``. Its runner was
 checked with stand-in commands in place of make and the sign-off; it has not
 yet been run end to end.
+
+On the final tops the project's clock check reads a skew far above the
+sign-off's port skew (81.7 ps at SS in ``top-7``). Which registers the
+early end of the spread (310 ps at SS) belongs to has not been traced.
+
+``make flat-timing`` on the final netlists of ``top-7`` and ``tile-7`` gave
+``func`` setup -154.9 ps at SS (the path into ``u_tile_3``'s ``rst_q``,
+across the boundary) and hold -24.2 ps at SS and -42.1 ps at FF; in
+``shift`` setup is met and hold at SS is -24.2 ps. The run at FF in
+``shift`` had not finished when this record was written.

@@ -140,3 +140,23 @@ tile's abstract. The tile's ``tile-5`` row gives its extracted figures.
      - 35,505 routing violations
      - not recorded
      - ``eis_top_route.rst``
+   * - tile-7
+     - eis_tile, rebuilt from synthesis
+     - GDS, views and a whole sign-off run
+     - -13.8 (extracted)
+     - -0.03
+     - -3.8
+     - 0
+     - 3,978 routing violations
+     - 8,164
+     - ``eis_tile_route.rst``
+   * - top-7
+     - eis_top, rebuilt from synthesis on the tile's views
+     - one pass of detailed routing, final database, a whole sign-off run
+     - -75.3 (extracted)
+     - -4.03
+     - -42.1
+     - 0
+     - 34,361 routing violations
+     - not recorded
+     - ``eis_top_route.rst``

@@ -108,10 +108,10 @@ The same command passed on the final tile of run ``tile-6``, rebuilt with
 the fixed restitching: 8 chains of 1,413 or 1,414 flops, every chain as
 traced. That netlist also passes gate simulation in the sign-off.
 
-Not run
--------
-
-The scan simulation has run on the placed top only, and not on the final
-top of run ``top-6``. ``make signoff`` now runs the scan simulation on both levels'
-final netlists. The top's scan simulation takes about
-11 minutes, longer than a short check should.
+The final netlists of runs ``tile-7`` and ``top-7`` were copied out of the
+build and shifted with ``make sim-scan`` on those copies
+(``SCAN_TILE_NETLIST`` and ``SCAN_TOP_NETLIST``), so that make did not take
+the top's netlist as a target of its own stages. Both levels pass. The tile has 8 chains of 1,413
+or 1,414 flops. The top has 8 chains of 13,755 flops through the tiles and
+its ``pclk`` chain of 84 flops, every chain as traced, in 14,075 shift
+cycles. Building the top took about 8 minutes and the shift 155 s.

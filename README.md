@@ -10,22 +10,25 @@ through-bus.
 
 ![eis_tile after detailed routing](runs/pictures/eis_tile_route.png)
 
-The picture shows `eis_tile` after detailed routing (run `tile-6`), without
+The picture shows `eis_tile` after detailed routing (run `tile-7`), without
 the power grid: the coordinate pipeline's slices in the north half, the
 filter's in the south-west, and the pins on the south edge. The top after
-placement is in `runs/pictures/eis_top_place.png`.
+placement (run `top-7`) is in `runs/pictures/eis_top_place.png`.
 
-The design is **not signed off**. The tile is routed to GDS with its
-hand-off views, and `signoff run` has run on it completely (run `tile-6`),
-ending in `SIGNOFF FAIL`. Its final netlist is proved equivalent to the
-synthesized one and passes every bench case in gate simulation. The run
-failed on five pending rows that no longer had anything to cover and on 3
-clock pins over the clock slew limit at TT; detailed routing left 3,354
-violations, which cause the DRC markers and LVS shorts. The top has been
-routed in detail for one pass on the routed tile's views (run `top-6`),
-leaving 35,505 violations, and its final database and GDS with the tiles'
-layout merged were written, but it has had no whole sign-off run.
-`signoff/pending` lists every open item with its figure.
+The design is **not signed off**. Both levels are routed to GDS, and
+`signoff run` has run completely on each: on the tile of run `tile-7` and
+on the tops of runs `top-6` and `top-7`. Every run ended in `SIGNOFF FAIL`,
+and `signoff/pending` lists every open item with its figure. The tile
+passes 20 checks, among them rtl, equivalence, gate simulation from every
+start state, crossings, power and IR drop; its misses are the 3,978 routing
+violations left after two passes of detailed routing, with the DRC markers
+and LVS shorts that come from them, setup of -13.8 ps on 3 endpoints, hold
+of -3.3 ps on one scan input and 26 slew misses. The top also passes 20
+checks, among them rtl, equivalence, gate simulation, structure, crossings
+and macros; one pass of detailed routing left 34,361 violations, setup is
+-75.3 ps and hold -42.1 ps, IR drop is 3.5% against its 2% share, and its
+clock tree misses skew and insertion. Run `top-7` predates one placement
+change (a tie cell for each tied input), which no run has used yet.
 
 The RTL is frozen. Later RTL changes need a reason from a report, a review or
 a failing test. The top's outline at freeze is 492.156 x 327.780 um
@@ -35,23 +38,23 @@ a failing test. The top's outline at freeze is 492.156 x 327.780 um
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 0.888 ns | tile, final and extracted: WNS -3.4 ps on 5 endpoints, hold +2.4 ps at FF (sign-off: -3.4 ps, hold +5.3 ps) | `tile-6`, `runs/eis_tile_route.rst` |
-| top timing before detailed routing | within 45 ps of 0.888 ns | after global routing and repair WNS -75.8 ps, hold -37.3 ps at FF (estimate); after one pass of detailed routing, extracted, WNS -149.8 ps, hold -48.5 ps | `top-6`, `runs/eis_top_route.rst` |
+| core clock, SS 0.63 V 100 C, 5% OCV | 0.888 ns | tile, final and extracted: WNS -13.8 ps on 3 endpoints, hold -3.8 ps at FF (sign-off: -13.8 ps, hold -3.3 ps on one scan input) | `tile-7`, `runs/eis_tile_route.rst` |
+| top timing before detailed routing | within 45 ps of 0.888 ns | after global routing and repair WNS -1.0 ps, hold -36.8 ps at FF; after one pass of detailed routing, extracted, WNS -75.3 ps, hold -42.1 ps | `top-7`, `runs/eis_top_route.rst` |
 | throughput | at least 1.272 samples a cycle | 1.309 (`workload` bench run, 200-cycle read latency) | `signoff run --only bench` |
-| tile size | about 25,000 cells | 42,249 cells from synthesis at `CYCLES_PER_SAMPLE` 4, 45,574 routed | `tile-6` |
+| tile size | about 25,000 cells | 42,194 cells from synthesis at `CYCLES_PER_SAMPLE` 4, 45,906 routed | `tile-7` |
 | top's own logic | about 16,000 cells | 46,279 from synthesis, 51,553 placed | `top-3` |
 | tile utilization at start | 58% | 58.64% | `make check-utilization`, `runs/own_checks.rst` |
 | tile outline | fixed at RTL freeze | 111.024 x 119.880 um | `tile-4` |
 | top outline | about 3:2 | 492.156 x 327.780 um, 1.50 | `make check-outline` on `top-3` |
 | channels between tiles | at most 12 um | 6.000 um | `make check-channels` |
 | SLVT share | at most 32% of cells | tile 1.34%, top 0%, engine 1.18% (before routing) | `make check-slvt`, `runs/own_checks.rst` |
-| tile clock tree | 300 ps mean insertion, 44 ps skew | 270.2 ps mean, 54.0 ps skew at SS and 44.8 ps at TT on extracted wires (skew missed); 165.2 ps and 39.7 ps at FF | `make check-clocks` on `tile-6` |
-| top clock tree | 500 ps mean insertion, 44 ps skew | 611.9 ps mean, 99.1 ps over 96% of the registers at SS on the extracted final top (missed); tiles' registers 570.1 to 609.7 ps | `top-6`, `runs/eis_top_route.rst` |
+| tile clock tree | 300 ps mean insertion, 44 ps skew | 264.1 ps mean, 41.2 ps skew at SS, 32.4 ps at TT and 30.8 ps at FF on extracted wires (met) | `make check-clocks` on `tile-7` |
+| top clock tree | 500 ps mean insertion, 44 ps skew | 568.0 ps mean insertion and 349.6 ps skew at SS on the extracted final top (missed); 11 of 24 tile alignments over 10 ps | `make check-clocks` on `top-7` |
 | cache read, uncontended | at most 7 cycles | 7 cycles, every one of 4,541 reads | `make check-latency`, `runs/simulations.rst` |
 | through-bus latency | exactly 2 cycles | 2 cycles, 3,367 words | `make check-latency` |
-| scan chains | every flop on a chain | 8 tile chains of 1,413 or 1,414 flops, also on the final tile netlist of `tile-6`; 9 top chains on the placed top, none broken | `make sim-scan`, `runs/simulations.rst` |
+| scan chains | every flop on a chain | 8 tile chains of 1,413 or 1,414 flops and 9 top chains, shifted through on the final netlists of `tile-7` and `top-7` | `make sim-scan`, `runs/simulations.rst` |
 | coverage | 90% of lines and branches | top 100% and 99.87%, tile 100% and 100% | `signoff run --only coverage` |
-| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.48% on VDD and 0.50% on VSS on the workload's activity (25.6 mW at TT); top not run | `signoff run` on `tile-6` |
+| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.53% on VDD and 0.50% on VSS (25.7 mW at TT); top 3.51% on VDD and 3.35% on VSS (145.0 mW with the tiles), over its 2% | `signoff run` on `tile-7` and `top-7` |
 
 `CYCLES_PER_SAMPLE` stays at 4. Values of 5 and 6 shrink the tile to about
 39,800 and 36,700 cells, which is still far above the first estimate, while
