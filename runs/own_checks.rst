@@ -147,5 +147,5 @@ early end of the spread (310 ps at SS) belongs to has not been traced.
 ``make flat-timing`` on the final netlists of ``top-7`` and ``tile-7`` gave
 ``func`` setup -154.9 ps at SS (the path into ``u_tile_3``'s ``rst_q``,
 across the boundary) and hold -24.2 ps at SS and -42.1 ps at FF; in
-``shift`` setup is met and hold at SS is -24.2 ps. The run at FF in
-``shift`` had not finished when this record was written.
+``shift`` setup is met and hold is -24.2 ps at SS and -42.1 ps at FF, as
+in ``func``. Each of the four runs took 12 to 14 minutes at 2 threads.
