@@ -10,10 +10,11 @@ set ::clock_tree_built 1
 read_constraints $sdc_file func
 set_routing_layers -signal [join $route_layers -] -clock M4-[lindex $route_layers 1]
 
-# Route in detail. The router stops after its first pass (iteration 0),
-# which alone takes about an hour and a half here. The markers that remain
-# are counted below.
-detailed_route -output_drc $reports_dir/5_route_drc.rpt -droute_end_iter 0 -verbose 1
+# Route in detail and stop after the second pass (iteration 1). In run
+# top-7 the first pass took 77 minutes at 10 threads and left 34,361
+# violations; in the tile the second pass removes about seven tenths of what
+# the first leaves. The markers that remain are counted below.
+detailed_route -output_drc $reports_dir/5_route_drc.rpt -droute_end_iter 1 -verbose 1
 set markers 0
 if {[file exists $reports_dir/5_route_drc.rpt]} {
   set file [open $reports_dir/5_route_drc.rpt]
