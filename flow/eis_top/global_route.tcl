@@ -61,6 +61,33 @@ proc repair_step {step} {
 # keeps the hold buffers.
 global_route -start_incremental
 estimate_parasitics -placement
+
+# Give each tile's reset input a buffer of its own beside the pin. The
+# tile's view times rst_n with one setup value, taken at a sharp input edge,
+# but inside the tile the pin drives a hold buffer whose delay grows with the
+# edge's slew. In run top-7 one buffer drove the resets of two tiles over a
+# long wire, the slew reached 661 ps at u_tile_3's hold buffer, which then
+# took 302 ps, and flat timing missed setup by 154.9 ps at u_tile_3's rst_q
+# while the top's own timing read the path as met.
+proc buffer_tile_resets {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "eis_tile"} continue
+    set name [$inst getName]
+    set box [[$inst findITerm rst_n] getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $name/rst_n] -location [list $x $y] \
+      -buffer_name ${name}_reset_buffer -net_name ${name}_reset_net
+    incr count
+  }
+  if {$count != 8} {
+    error "buffered the reset input of $count tiles, expected 8"
+  }
+  puts "buffered the reset input of $count tiles beside the pin"
+}
+repair_step buffer_tile_resets
+estimate_parasitics -placement
 repair_step {repair_timing -hold -hold_margin 5 -max_buffer_percent 50}
 estimate_parasitics -global_routing
 repair_step repair_design
