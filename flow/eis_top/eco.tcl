@@ -39,9 +39,11 @@ if {[file exists $reports_dir/5_route_drc.rpt]} {
   set markers [regexp -all -line {^violation type} [read $file]]
   close $file
 }
+set repaired 0
 if {$markers} {
   puts "5_eco: no repair, the route still has $markers markers"
 } elseif {$setup_slack < 0 || $hold_slack < 0} {
+  set repaired 1
   set block [ord::get_db_block]
 
   # Note each cell's master and place, and lock every placed cell, so that
@@ -103,11 +105,23 @@ if {$markers} {
   if {![design_is_routed]} {
     error "some nets are not routed after the ECO"
   }
+}
+
+# Check and save. Extraction drops the router's patches from the database
+# in memory, so a repaired route is saved before it is extracted, and
+# without a repair the routed database stands unchanged. In runs top-6 and
+# top-7 the database was saved after extraction, and the sign-off found no
+# patch and about 35,000 minimum-area misses.
+check_supplies
+if {$repaired} {
+  save_stage 5_eco
   extract_routed $build_dir/5_eco.spef
+} else {
+  file copy -force $build_dir/5_route.odb $build_dir/5_eco.odb.tmp
+  file rename -force $build_dir/5_eco.odb.tmp $build_dir/5_eco.odb
+  # file copy keeps the routed database's date, which make would take for
+  # an output older than its inputs
+  file mtime $build_dir/5_eco.odb [clock seconds]
 }
 report_stage_timing 5_eco
 puts [format "5_eco: worst hold slack %.1f ps at the fast corner" [worst_slack -min -corner fast]]
-
-# Check and save
-check_supplies
-save_stage 5_eco

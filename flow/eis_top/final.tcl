@@ -19,6 +19,20 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FI
 global_connect
 check_placement -verbose
 
+# Check the chains, the supplies and the macros, and report the area
+check_scan_chains 9
+check_supplies
+check_macros
+report_design_area
+
+# Write the database, DEF, netlist and constraints before extraction, which
+# drops the router's patches from the database in memory. The netlist
+# leaves out taps and fill, which have no function.
+save_stage 6_final
+write_def $build_dir/6_final.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R} $build_dir/6_final.v
+write_sdc -no_timestamp $build_dir/6_final.sdc
+
 # Time the final layout with extracted parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -30,16 +44,3 @@ report_stage_timing 6_final
 puts [format "6_final: worst hold slack %.1f ps at the fast corner" [worst_slack -min -corner fast]]
 source flow/eis_top/clock_tree.tcl
 report_clock_tree 6_final
-
-# Check the chains, the supplies and the macros, and report the area
-check_scan_chains 9
-check_supplies
-check_macros
-report_design_area
-
-# Write the database, DEF, netlist and constraints. The netlist leaves out
-# taps and fill, which have no function.
-save_stage 6_final
-write_def $build_dir/6_final.def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R} $build_dir/6_final.v
-write_sdc -no_timestamp $build_dir/6_final.sdc
