@@ -33,6 +33,12 @@ write_def $build_dir/6_final.def
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R} $build_dir/6_final.v
 write_sdc -no_timestamp $build_dir/6_final.sdc
 
+# Picture of the routed top without the power grid. Qt runs here without a
+# display.
+set ::env(QT_QPA_PLATFORM) offscreen
+save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $reports_dir/eis_top_route.png
+
 # Time the final layout with extracted parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
