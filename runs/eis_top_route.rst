@@ -377,3 +377,139 @@ found a worse path than either level alone: -154.9 ps at SS into
 ``u_tile_3``'s reset register ``rst_q``, across the tile's boundary, which
 the top's run with the tile's timing view reads as met. Hold is -24.2 ps at
 SS and -42.1 ps at FF, with -26.2 ps on paths across the boundary.
+
+Run top-8
+---------
+
+This run rebuilt the top from synthesis with ``make top-final`` on the
+committed files at commit ``ab4bc2d``, on the ``tile-7`` views
+(``build/eis_tile/views``, the default), so that the whole top is routed
+from committed files. It is the first run with one tie cell for each tied
+input (163 TIELO and 19 TIEHI cells after global placement). Four changes
+went in after the stages before them had started, each into a stage that
+had not yet computed its inputs' checksum:
+
+- global routing buffers each tile's ``rst_n`` beside its pin (8 BUFx4), for
+  the reset path that flat timing of ``top-7`` and ``tile-7`` missed by
+  154.9 ps;
+- detailed routing stops after two passes instead of one;
+- the ECO and final stages save the database before extraction, which drops
+  the router's patches. The DEF of ``top-7``'s routed database holds 134,897
+  patches in its nets and the DEF of its final database none; the sign-off
+  of ``top-7`` found about 35,000 minimum-area misses on M2 to M6;
+- the final stage draws the routed top (``runs/pictures/eis_top_route.png``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - routing violations
+   * - placement
+     - 5.0
+     - 0
+     - -17.0
+     - not routed
+   * - clock tree
+     - -17.9
+     - -0.02
+     - 3.1
+     - not routed
+   * - global route, before repair
+     - -75.7
+     - -6.15
+     - not recorded
+     - 0 overflow
+   * - global route, repaired
+     - -0.3
+     - 0.00
+     - -23.4
+     - not routed
+   * - detailed route, extracted
+     - -64.9
+     - -2.99
+     - -24.6
+     - 7,637
+
+Global routing found 213 hold endpoints and added 96 hold buffers, then 15
+buffers for setup; the stage took 7 minutes. Detailed routing took 2 hours
+20 minutes at 10 threads: the first pass left 34,935 violations and the
+second 7,637 (M3 2,708, M2 2,593, M4 1,528), 3,795 of them within 50 um of
+the west edge, where the AXI and ISP ports meet the west column. The ECO
+stage did not repair, since the route has markers, and kept the routed
+database unchanged.
+
+The worst setup paths run from ``u_combiner.u_address.out_tag`` to
+``u_axi``'s write data, as in ``top-7``. On the extracted final top at SS
+the launching register is clocked at 658.3 ps and the capturing one at
+526.6 ps. Of the launch, 77.7 ps fall in ``clock_far_3``, the sibling buffer
+that the clock tree stage puts beside registers far from their leaf, on the
+long wire that feeds it. The path itself takes 820 ps through three
+buffers of a fanout tree.
+
+The final stage ran on the same views and merged their GDS (220 cells). On
+the extracted final top the tree reaches the top's registers at 540.3 to
+711.0 ps (mean 601.7 ps, 96% from 559.9 to 641.0 ps) at SS, and the tiles'
+registers at 564.1 to 624.9 ps with the 248.3 ps insertion of the views.
+The clock reaches the tree's root 205.4 ps after the ``clk`` port, across
+three repeaters from the west edge to the root near the die's centre.
+
+``make top-views`` then wrote the top's hand-off views in
+``build/eis_top/views``, one session a corner (about 3 minutes each): GDS,
+LEF, netlist, SDC, and Liberty and SPEF for SS, TT and FF. It is the first
+run to write them.
+
+The whole sign-off run (``signoff run signoff/eis_top.toml -j 10
+--record``, 58 minutes) ended in ``SIGNOFF OPEN``: 21 checks passed and
+every miss stands on a pending row.
+
+.. code-block:: text
+
+   SIGNOFF OPEN eis_top (not signed off): 21 passed; open: routing, ir,
+   drc, lvs, slack, clocks, electrical, levels
+
+   OPEN  routing      4 of 36 items passed (6,051 violations read, 832 shorts)
+   OPEN  drc          3 of 17 items passed (817 markers judged)
+   OPEN  lvs          6 of 7 items passed (462 shorts)
+   OPEN  slack        29 of 36 items passed
+         fail setup/func/SS: -0.064948 ns, out_tag[0] to u_axi.axi_wdata[129]; 154 of 42131 endpoints
+         fail hold/func/FF: -0.024578 ns, u_port_4.slot_count[0] to u_combiner.u_address.out_tag[3]/SI; 336 endpoints
+   OPEN  clocks       13 of 16 items passed
+         fail port_skew/func/SS/clk: 0.046763 ns (at most 0.0444), u_axi.axi_error; 1 of 3002 port registers
+         fail slew/func/TT: 206.37 ps (at most 60), scan_lockup_out_3/CLK; 2 of 19692 pins
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 181 pins over; worst g_column[3].u_east.u_fill_gate.u_icg/SE 0.4487 ns
+   OPEN  ir           0 of 2 items passed
+         fail drop/VDD: 3.7224 % (at most 2) at u_port_7.u_bank_even.u_ram
+         fail drop/VSS: 3.3714 % (at most 2) at u_control.u_attitude.u_table.u_ram
+   OPEN  levels       0 of 1 items passed
+         fail eis_tile: build/signoff/eis_tile/report.json says FAIL
+
+Against ``top-7``: the sign-off reads 6,051 routing violations against
+69,963, 832 shorts against 4,741, 817 judged DRC markers against 45,234 and
+462 LVS shorts against 2,284. The minimum-area misses and the 32 shapes
+missing from the GDS are gone with the router's patches kept in the final
+database. Setup improved from -75.3 to -64.9 ps (154 endpoints against
+177), hold at FF from -42.1 to -24.6 ps (336 endpoints against 532), and
+the port skew from 81.7 ps on 274 registers to 46.8 ps on one. The slew
+misses of the single tie net are gone; 181 pins remain over the limit at SS,
+led by the scan-enable pins of the combiner's fill clock gates. The clock
+slew misses moved from chain 7's exit lockup latch to chain 3's, on the
+same kind of long wire from the last repeater of its tile's clock net.
+
+The levels check now finds the tile's GDS to be the one that the tile's own
+run judged, and reports that run's verdict; the top's power therefore
+counts each tile with the 25.68 mW of its own run and reads 350.4 mW at
+TT, where ``top-7`` read 145.0 mW with the tiles left out. The VDD drop rose
+with it from 3.51 to 3.72%.
+
+``make check-clocks`` fails on the top as before (558.5 ps mean insertion
+and 369.5 ps skew at SS, 11 of 24 tile alignments within 10 ps); ``make
+flat-timing`` on ``top-8`` and ``tile-7`` gives ``func`` setup -64.9 ps at
+SS, the top's own paths, and hold -11.4 ps at SS and -24.6 ps at FF. The
+reset path into ``u_tile_3``'s ``rst_q`` now meets, and the worst setup
+path across the tiles' boundary is an exit lockup latch at 0.0 ps, time
+that it borrows. ``make sim-scan`` on the final netlists of ``tile-7`` and
+``top-8`` passes.

@@ -81,6 +81,13 @@ parasitics.
        within 10 ps, worst 44.8 ps
      - insertion 500 ps, skew 44 ps, tiles within 10 ps
      - fail on insertion at SS, skew and alignment
+   * - ``check-clocks``, top
+     - final top of ``top-8`` with the sign-off's SPEF, tiles of ``tile-7``
+     - SS mean 558.5 ps (296.5 to 666.0), skew 369.5 ps; TT 420.8 ps, skew
+       264.9 ps; FF 344.0 ps, skew 209.7 ps; 11 of 24 tile alignments
+       within 10 ps, worst 37.2 ps (``u_tile_3`` at FF)
+     - insertion 500 ps, skew 44 ps, tiles within 10 ps
+     - fail on insertion at SS, skew and alignment
    * - ``flat-timing``
      - both synthesized netlists, ideal clocks, no SPEF
      - ``func`` SS setup +63.9 ps, hold -14.4 ps; FF hold -19.9 ps
@@ -92,6 +99,15 @@ parasitics.
      - ``func`` SS setup -149.8 ps, hold -21.8 ps; FF hold -48.5 ps; paths
        across the tiles' boundary: SS setup -131.5 ps, FF hold -4.8 ps;
        ``shift`` setup met, hold as in ``func``
+     - no negative slack
+     - fail
+   * - ``flat-timing``
+     - final netlists and SPEF of ``top-8`` and ``tile-7``, one SPEF per tile
+       instance
+     - ``func`` SS setup -64.9 ps, hold -11.4 ps; FF hold -24.6 ps; paths
+       across the tiles' boundary: SS setup met (0.0 ps, a lockup latch's
+       borrowed time), FF hold -3.8 ps; ``shift`` SS setup +562.4 ps, hold as
+       in ``func``
      - no negative slack
      - fail
 
@@ -141,11 +157,29 @@ checked with stand-in commands in place of make and the sign-off; it has not
 yet been run end to end.
 
 On the final tops the project's clock check reads a skew far above the
-sign-off's port skew (81.7 ps at SS in ``top-7``). Which registers the
-early end of the spread (310 ps at SS) belongs to has not been traced.
+sign-off's port skew (81.7 ps at SS in ``top-7``). A listing of every
+arrival that the check measures, on the final top of ``top-7`` with the
+sign-off's SS SPEF, places the early end of the spread on the 16 lockup
+latches: the 8 exit latches hang on their tiles' clock nets and arrive with
+the tiles' clock pins at 310.0 to 346.5 ps, and the 8 entry latches at
+433.6 to 448.8 ps. The scan flops alone reach from 519.7 to 659.6 ps
+(140 ps), 96% of them between 525 and 625 ps, and the latest are the
+attitude table's operand registers in the north-west corner. The check
+counts the latches as registers and still does; its skew figure is
+therefore led by the lockup latches, which the plan clocks on purpose from
+another branch.
 
 ``make flat-timing`` on the final netlists of ``top-7`` and ``tile-7`` gave
 ``func`` setup -154.9 ps at SS (the path into ``u_tile_3``'s ``rst_q``,
 across the boundary) and hold -24.2 ps at SS and -42.1 ps at FF; in
 ``shift`` setup is met and hold is -24.2 ps at SS and -42.1 ps at FF, as
 in ``func``. Each of the four runs took 12 to 14 minutes at 2 threads.
+
+On the final netlists of ``top-8`` and ``tile-7`` the same command gave
+``func`` setup -64.9 ps at SS, on the top's own paths from
+``u_combiner.u_address.out_tag`` to ``u_axi``, and hold -11.4 ps at SS and
+-24.6 ps at FF (-3.8 ps at FF across the boundary); ``shift`` hold is the
+same, and its setup is met. The reset path into ``u_tile_3``'s ``rst_q``,
+-154.9 ps on ``top-7``, now meets with a buffer beside each tile's reset
+pin. The four runs started while the sign-off run was still going, once
+its netlist and SPEF files had stopped changing, and took 14 minutes each.

@@ -160,3 +160,13 @@ tile's abstract. The tile's ``tile-5`` row gives its extracted figures.
      - 34,361 routing violations
      - not recorded
      - ``eis_top_route.rst``
+   * - top-8
+     - eis_top, rebuilt from synthesis on the ``tile-7`` views, from committed files
+     - two passes of detailed routing, GDS, hand-off views, a whole sign-off run
+     - -64.9 (extracted)
+     - -2.99
+     - -24.6
+     - 0
+     - 7,637 routing violations
+     - 12,223 (sign-off)
+     - ``eis_top_route.rst``

@@ -115,3 +115,11 @@ the top's netlist as a target of its own stages. Both levels pass. The tile has 
 or 1,414 flops. The top has 8 chains of 13,755 flops through the tiles and
 its ``pclk`` chain of 84 flops, every chain as traced, in 14,075 shift
 cycles. Building the top took about 8 minutes and the shift 155 s.
+
+``make sim-scan SCAN_TILE_NETLIST=build/eis_tile/6_final.v
+SCAN_TOP_NETLIST=build/eis_top/6_final.v`` passed on the final netlists of
+runs ``tile-7`` and ``top-8``, read in place: the stamps of both levels'
+stages now match the committed files, so make rebuilt nothing. The tile has
+8 chains of 1,413 or 1,414 flops; the top has 8 chains of 13,755 flops
+through the tiles and its ``pclk`` chain of 84, all 110,124 scan flops,
+every chain as traced, in 14,075 shift cycles (113 s of simulation).
