@@ -310,9 +310,14 @@ scripts against the records.
        the trunk as built. The tile pins are reached at about 285 ps, so a
        tile of 300 ps puts its registers near 585 ps.
      - moderate
-     - Open. Either the trunk gets faster or the targets are derived again
-       in the specification.
-     - ``doc/specification.rst``, section Clocking and timing budget
+     - Each tile's buffer is fed from the trunk's half ahead of its
+       column's tap, which saves the tap's stage of about 35 ps. At the
+       clock stage the tiles' registers stand -3.9 to -2.4 ps from the
+       top's mean at SS and +6.0 to +7.4 ps at TT, within 10 ps, and
+       +12.8 to +14.2 ps at FF, since the top's delay cells shrink more
+       from SS to FF than the tile's tree. Fixed at SS and TT on estimated
+       wires; open at FF; not yet routed.
+     - runs ``top-9b``, ``top-10a``
    * - C16
      - The through-bus stages are fenced in exclusive regions 12 um wide,
        which keep the stages' gated clock trees and repair buffers out.
@@ -330,13 +335,19 @@ scripts against the records.
        after iteration 1 of ``signoff-1``, 1,100 of 2,728 lie within
        x = 30 to 60 um and y = 10 to 40 um. The area holds 64% of cells
        after placement and 75% after the clock tree and repair, whose 64
-       gated branches of the queue add about 260 clock buffers there. Every
-       routing iteration costs 35 to 57 minutes, most of it in the densest
-       regions.
+       gated branches of the queue add about 260 clock buffers there.
+       Iterations 0 to 3 cost 34 to 57 minutes each at 14 threads, and
+       iterations 0 and 1 took 7.3 and 11.6 hours of processor time, so
+       the threads were busy throughout (11 to 12 of 14) and the cost is
+       spread over the whole tile, not a tail of a few dense regions. The
+       router's progress lines show each tenth of iteration 0 taking 1 to
+       9 minutes, later ones longer; which regions they cover is not
+       logged.
      - serious
      - Open. Per-instance padding of the queue's cells did not reach the
        global placer (the placement came out identical). A partial
-       placement blockage over the area is being judged at global route.
+       placement blockage of 50% over the area moved the queue east rather
+       than spreading it, and was not taken into the flow.
      - runs ``signoff-1``, ``tile-9q``, ``tile-9b``
    * - C19
      - Synthesis merged the top's four column reset registers into one flop,

@@ -339,3 +339,91 @@ hold by 30.9 ps at FF:
 No detailed routing, extraction or sign-off ran on ``top-9b``. The clock
 figures rest on the tile's clock-stage view, whose insertion is 13 ps over
 the routed tile's of ``tile-7``.
+
+Run top-10a
+-----------
+
+Run ``top-10a`` repeated ``top-9b``'s clock stage and global route with
+repair at 2 threads, on the same placement (``top-9b``'s ``3_place.odb``)
+and the same tile views (``tile-9k``'s clock-stage abstract), with one
+change: each tile's buffer beside its column's tap is fed from the trunk's
+half (``clock_west`` or ``clock_east``) ahead of the tap, not from the tap.
+In ``top-9b`` the tap's own stage, about 35 ps at SS, came on top of the
+tile's insertion delay, and the tiles' registers stood 17 to 28 ps after
+the top's. A tile's branch is now delayed when it comes more than 10 ps
+early, the alignment that the specification asks, where it was 15 ps.
+
+.. code-block:: text
+
+   u_tile_0   clk pin at 276.1 ps, aiming at 280.2 ps
+   ...
+   tiles aimed at 280.2 ps, 0 delay cells added
+   4_clock: clk at 19592 register pins from 510.8 to 591.2 ps, mean 541.6 ps, spread 80.4 ps
+   4_clock: clk at 8 tile pins from 275.2 to 276.8 ps, mean 276.0 ps, spread 1.6 ps, 536.5 to 538.1 ps at the tiles' registers with their 261.3 ps insertion delay
+
+The project's clock check (``make check-clocks CHECK_PARASITICS=none`` on
+``top-10a``'s and ``tile-9k``'s clock-stage databases):
+
+.. list-table:: Clock stage, flops only, estimated parasitics
+   :header-rows: 1
+
+   * - figure
+     - target
+     - top-9b
+     - top-10a
+   * - top insertion, SS / TT / FF (ps)
+     - 500
+     - 497.7 / 376.7 / 308.4
+     - 502.8 / 381.0 / 312.2
+   * - top skew, SS / TT / FF (ps)
+     - 44
+     - 70.2 / 58.6 / 58.6
+     - 70.2 / 59.2 / 59.2
+   * - tile alignment, SS (ps)
+     - 10
+     - +16.9 to +27.7
+     - -3.9 to -2.4
+   * - tile alignment, TT (ps)
+     - 10
+     - +21.7 to +29.4
+     - +6.0 to +7.4
+   * - tile alignment, FF (ps)
+     - 10
+     - +25.6 to +31.6
+     - +12.8 to +14.2
+   * - hold buffers of the clock stage
+     -
+     - 3,958
+     - 4,020
+   * - setup WNS / TNS after the stage (ps)
+     -
+     - -3.3 / not recorded
+     - -3.3 / -4.7
+   * - setup WNS / TNS after global route and repair (ps)
+     -
+     - -57.0 / -72.4
+     - -3.3 / -4.0
+   * - hold WNS after global route and repair, FF (ps)
+     -
+     - -30.9
+     - -22.0
+
+The tiles now meet the 10 ps alignment at SS and TT and miss it by 2.8 to
+4.2 ps at FF. From SS to FF the tile's own tree shrinks less than the
+top's path to its flops, whose delay cells (``HB4xp67``) shrink most, so a
+tile aligned at SS stands about 16 ps late at FF. Aiming between the
+corners would put both about 15 ps out; the stage aims at SS, where the
+setup paths across the boundary are timed.
+
+The reset path into ``u_tile_3`` that missed by 57.0 ps in ``top-9b`` is no
+longer the worst: that placement still has the merged column reset register
+(C19), and the tiles' clocks now come about 20 ps earlier. The worst setup
+path, -3.3 ps, runs from ``u_combiner.drop_count[0]`` to the enable of a
+lane clock gate that the west column's tree clocks at 368 ps. Skew over the
+flops is unchanged at 70.2 ps at SS; the mean rose by 5.1 ps, to 2.8 ps
+over the target.
+
+No detailed routing, extraction or sign-off ran on ``top-10a``, and
+``make`` was not used: the stages ran from a copy of the working tree with
+the recipe's environment, on copies of ``top-9b``'s databases. The
+insertion and alignment figures rest on the tile's clock-stage view.

@@ -270,3 +270,13 @@ tile's abstract. The tile's ``tile-5`` row gives its extracted figures.
      - 1 routing marker
      - 8,134 (tile)
      - ``make_signoff.rst``
+   * - top-10a
+     - eis_top, ``top-9b``'s placement with the tiles' buffers fed from the trunk's halves
+     - clock tree, then global route with repair
+     - -3.3
+     - -0.00
+     - -22.0
+     - 0
+     - not routed
+     - not recorded
+     - ``eis_top_clock.rst``

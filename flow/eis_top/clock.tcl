@@ -173,8 +173,8 @@ hang_srams $srams $stretch_nets $stretches 120.0
 legalize_new_cells $placed
 
 # Hang the tiles and the exit lockup latches, then delay a tile's branch
-# that comes more than 15 ps ahead of the registers' mean less the tile's
-# insertion delay
+# that comes more than 10 ps ahead of the registers' mean less the tile's
+# insertion delay. The specification aligns the tiles within 10 ps.
 set placed [placed_cells]
 hang_tiles $tiles $stretches
 clock_exit_lockups

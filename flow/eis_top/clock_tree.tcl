@@ -225,8 +225,11 @@ proc gated_nets {nets} {
   return $found
 }
 
-# Hang each tile on a buffer of its own beside its column's tap. Returns
-# the number of tiles.
+# Hang each tile on a buffer of its own beside its column's tap, fed from
+# the trunk's half ahead of the tap. Fed from the tap, as in run top-9b, the
+# tiles' registers came 17 to 28 ps after the top's at SS, since the tap's
+# own stage (about 35 ps) comes on top of the tile's insertion delay.
+# Returns the number of tiles.
 proc hang_tiles {tiles stretches} {
   set block [ord::get_db_block]
   set middle [ord::dbu_to_microns [expr {[[$block getDieArea] yMax] / 2}]]
@@ -236,7 +239,8 @@ proc hang_tiles {tiles stretches} {
     set column [expr {$index % 4}]
     set x [stretch_tap $stretches column_$column]
     set y [expr {$index < 4 ? $middle + 4.0 : $middle - 4.0}]
-    set branch [add_clock_buffer ${name}_clock_tap BUFx12f_ASAP7_75t_L [$block findNet clock_column_${column}_net] $x $y]
+    set half [expr {$column < 2 ? "clock_west_net" : "clock_east_net"}]
+    set branch [add_clock_buffer ${name}_clock_tap BUFx12f_ASAP7_75t_L [$block findNet $half] $x $y]
     [[$block findInst $name] findITerm clk] connect $branch
     assign_ndr -ndr clock_trunk -net [$branch getName]
   }
@@ -256,7 +260,7 @@ proc align_tiles {tiles} {
     set arrival [slow_clock_arrival [sta::find_pin $name/clk]]
     set delay [expr {$target - $arrival}]
     puts [format "%-10s clk pin at %.1f ps, aiming at %.1f ps" $name $arrival $target]
-    if {$delay < 15.0} continue
+    if {$delay < 10.0} continue
     lassign [$tap getLocation] x y
     incr added [add_clock_delay [sta::find_pin ${name}_clock_tap/A] $delay \
       [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] ${name}_clock_delay]
@@ -340,7 +344,7 @@ proc hang_srams {srams stretch_nets stretches lead} {
   foreach entry $srams {
     set name [lindex $entry 0]
     set delay [expr {$target - [slow_clock_arrival [sta::find_pin $name/clk]]}]
-    if {$delay < 15.0} continue
+    if {$delay < 10.0} continue
     set box [[[$block findInst $name] findITerm clk] getBBox]
     incr added [add_clock_delay [sta::find_pin $name/clk] $delay \
       [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] ${name}_clock_delay]
