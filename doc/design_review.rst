@@ -338,7 +338,7 @@ scripts against the records.
        gated branches of the queue add about 260 clock buffers there.
        Iterations 0 to 3 cost 34 to 57 minutes each at 14 threads, and
        iterations 0 and 1 took 7.3 and 11.6 hours of processor time, so
-       the threads were busy throughout (11 to 12 of 14) and the cost is
+       on average 11 to 12 of the 14 threads were busy, and the cost is
        spread over the whole tile, not a tail of a few dense regions. The
        router's progress lines show each tenth of iteration 0 taking 1 to
        9 minutes, later ones longer; which regions they cover is not

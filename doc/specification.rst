@@ -766,7 +766,7 @@ nets and the tiles' branches are routed with twice the width and spacing
      - 132
    * - ``clock_column_0`` to ``clock_column_3``
      - 85.5, 202.6, 319.6, 436.6
-     - the stretch's root and two tile buffers
+     - the stretch's root
      - 240 to 245
      - 155 to 157
 
@@ -775,9 +775,11 @@ The three long stages (142, 117 and 117 um) take 54 to 55 ps each at SS,
 35 to 40 ps. Below each tap the stage builds the rest as follows:
 
 - Each tile hangs on a ``BUFx12f`` of its own, 4 um north or south of the
-  tap, about 72 um of wire from the tile's ``clk`` pin. A tile's branch gets
-  delay cells only if its pin arrival plus the tile's insertion delay comes
-  more than 15 ps ahead of the registers' mean.
+  tap, about 72 um of wire from the tile's ``clk`` pin, fed from the
+  trunk's half (``clock_west`` or ``clock_east``) ahead of the tap, so that
+  the tap's own stage does not come on top of the tile's insertion delay.
+  A tile's branch gets delay cells only if its pin arrival plus the tile's
+  insertion delay comes more than 10 ps ahead of the registers' mean.
 - Each tap also drives, through a ``BUFx12f``, the tree of its stretch of the
   spine, from the west edge of its north tile to that of the next one
   (117.024 um, the last one 111.06 um). The west column (x below 30.024 um)
@@ -845,6 +847,42 @@ buffers. Two leaves of ``u_control.u_regfile.u_working_gate`` also reach
 123.4 ps of clock slew at SS. The tree has not been routed in detail,
 extracted or signed off. Run ``top-9c`` kept the pins of run ``top-8``, so
 no run has yet built this tree on the pins of ``flow/eis_top/pins.tcl``.
+
+Runs ``top-9c`` and ``top-9b`` fed the tiles' buffers from the column taps,
+which put the tiles' registers 17 to 28 ps after the top's at SS in
+``top-9b``. Run ``top-10a`` feeds them from the trunk's halves, on
+``top-9b``'s placement and the clock-stage view of run ``tile-9k``. At its
+clock stage the tiles' pins are reached at 275.2 to 276.8 ps (latest
+arrival) and no tile needs delay cells. The clock check reads:
+
+.. list-table:: Top clock tree at the clock stage, run ``top-10a``
+   :header-rows: 1
+
+   * - figure
+     - target
+     - SS
+     - TT
+     - FF
+   * - insertion, mean of the top's flops (ps)
+     - 500
+     - 502.8
+     - 381.0
+     - 312.2
+   * - skew over the top's flops (ps)
+     - 44
+     - 70.2
+     - 59.2
+     - 59.2
+   * - tiles' mean arrival against the top's mean (ps)
+     - 10
+     - -3.9 to -2.4
+     - +6.0 to +7.4
+     - +12.8 to +14.2
+
+A tile aligned at SS stands about 16 ps later at FF, since the top's delay
+cells shrink more from SS to FF than the tile's tree; the stage aims at SS,
+where setup across the boundary is timed. Skew and the insertion at SS
+still miss, and the tree has not been routed.
 
 The tile's tree is built by the tree builder from the tile's ``clk`` pin,
 with sink clustering and SLVT ``BUFx12`` buffers alone. With LVT buffers it
