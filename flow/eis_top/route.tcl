@@ -10,11 +10,17 @@ set ::clock_tree_built 1
 read_constraints $sdc_file func
 set_routing_layers -signal [join $route_layers -] -clock M4-[lindex $route_layers 1]
 
-# Route in detail and stop after the second pass (iteration 1). In run
-# top-7 the first pass took 77 minutes at 10 threads and left 34,361
-# violations; in the tile the second pass removes about seven tenths of what
-# the first leaves. The markers that remain are counted below.
-detailed_route -output_drc $reports_dir/5_route_drc.rpt -droute_end_iter 1 -verbose 1
+# Route on the global route's guides through iteration 6, as the tile
+# does: the router's iterations 0 to 2 rip up and reroute every net,
+# 3 and 4 work around the markers left, and 5 and 6 are its guides-tiles
+# iterations. A second call starts again from a full pass, so the end is
+# set here. Runs top-7 and top-8 stopped after iteration 1 and left 7,637
+# violations; the tile, which routes the same way, fell from 15,639 to 1
+# over iterations 0 to 6 in run signoff-1. The top has no record of its own
+# past iteration 1 yet, so it takes the tile's end until one exists. A
+# report of the markers after every iteration gives the record of each
+# class.
+detailed_route -output_drc $reports_dir/5_route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 6 -verbose 1
 set markers 0
 if {[file exists $reports_dir/5_route_drc.rpt]} {
   set file [open $reports_dir/5_route_drc.rpt]

@@ -82,6 +82,13 @@ $(TOP)/5_route.odb: $(TOP)/5_2_repair.odb $(TOP)/5_route.sum
 	@$(run) eis_top/5_route $(TOP)/logs/5_route.log \
 	  env $(top_flow_env) THREADS=$(TOP_ROUTE_THREADS) $(openroad_run) flow/eis_top/route.tcl
 
+# The table of routing iterations is a target of its own, so that a failing
+# table leaves the routed database in place
+$(TOP)/reports/5_route.iterations.txt: $(TOP)/5_route.odb flow/checks/route_iterations.py
+	@$(PYTHON) flow/checks/route_iterations.py $(TOP)/logs/5_route.log --reports "$(TOP)/reports/5_route_drc*" > $@.tmp
+	@mv $@.tmp $@
+	@cat $@
+
 # ECO round on the routed database, timed with extracted parasitics
 $(TOP)/5_eco.sum: $(top_views) FORCE
 	@$(checksum) $@ $(top_setup) $(top_views) flow/eis_top/scan.tcl flow/eis_top/eco.tcl
@@ -139,9 +146,9 @@ top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-place: $(TOP)/3_place.odb
 top-clock: $(TOP)/4_clock.odb
-top-route: $(TOP)/5_route.odb
+top-route: $(TOP)/5_route.odb $(TOP)/reports/5_route.iterations.txt
 top-eco: $(TOP)/5_eco.odb
-top-final: $(TOP)/6_final.odb $(TOP)/6_final.gds
+top-final: $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/reports/5_route.iterations.txt
 top-views: $(top_handoff)
 
 # The top's constraints against its synthesized netlist
