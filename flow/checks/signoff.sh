@@ -61,8 +61,18 @@ rtl_sims() {
 }
 rtl_sims &
 
-# The tile to GDS and its hand-off views. Its routing runs alone, on the
-# threads that the rest would use, since the top waits for the tile's views.
+# The tile through its clock stage and that stage's views, on which the
+# top builds from its floorplan to its detailed route while the tile
+# routes. Both run at their pinned thread counts, which together exceed the
+# machine's cores while both route.
+step tile_clock_views "$MAKE" tile-clock-views
+top_build() {
+  step top_route "$MAKE" top-route
+}
+top_build &
+top_pid=$!
+
+# The tile to GDS and its hand-off views
 step tile_final "$MAKE" tile-final
 step tile_views "$MAKE" tile-views
 
@@ -75,6 +85,8 @@ tile_side() {
 tile_side &
 tile_pid=$!
 
+# The top's ECO round and final stage time it on the routed tile's views
+wait $top_pid
 step top_final "$MAKE" top-final
 step top_views "$MAKE" top-views
 
@@ -93,7 +105,7 @@ step sim-scan "$MAKE" sim-scan SCAN_TILE_NETLIST=build/eis_tile/6_final.v SCAN_T
 wait
 
 # Every step counts, and one that left no verdict failed
-steps=(sim-fourstate check-latency tile_final tile_views signoff_eis_tile tile-final-checks top_final top_views
+steps=(sim-fourstate check-latency tile_clock_views top_route tile_final tile_views signoff_eis_tile tile-final-checks top_final top_views
   signoff_eis_top check-utilization check-channels check-outline check-slvt check-clocks flat-timing check-views sim-scan)
 failed=0
 {

@@ -22,8 +22,13 @@ set file [open $view_sdc w]
 puts -nonewline $file $constraints
 close $file
 set routed [expr {$::env(PARASITICS) eq "extracted"}]
-if {$routed} {
+# The clock is propagated through the tile's tree in the views of the
+# clock stage and of the routed tile (ABSTRACT_CLOCK=propagated), and ideal
+# in the placed tile's abstract, which has no tree yet
+if {$::env(ABSTRACT_CLOCK) eq "propagated"} {
   set ::clock_tree_built 1
+} elseif {$::env(ABSTRACT_CLOCK) ne "ideal"} {
+  error "ABSTRACT_CLOCK is $::env(ABSTRACT_CLOCK), expected ideal or propagated"
 }
 read_constraints $view_sdc func
 file delete $view_sdc

@@ -128,7 +128,7 @@ $(TILE)/abstract.sum: FORCE
 	@$(checksum) $@ $(tile_setup) flow/eis_tile/abstract.tcl
 
 abstract_env = $(tile_env) THREADS=$(TILE_THREADS) ABSTRACT_SOURCE=$(TILE)/3_place.odb ABSTRACT_DIR=$(TILE_ABSTRACT) \
-  PARASITICS=estimated
+  PARASITICS=estimated ABSTRACT_CLOCK=ideal
 
 $(EIS_TILE_LEF): $(TILE)/3_place.odb $(TILE)/abstract.sum
 	@$(run) eis_tile/abstract_slow $(TILE)/logs/abstract_slow.log \
@@ -140,11 +140,32 @@ $(EIS_TILE_LEF): $(TILE)/3_place.odb $(TILE)/abstract.sum
 
 $(EIS_TILE_LIB_SLOW) $(EIS_TILE_LIB_TYPICAL) $(EIS_TILE_LIB_FAST): $(EIS_TILE_LEF)
 
+# Views of the tile's clock stage, with its tree, on wire parasitics
+# estimated from the placement. The top builds on them from its floorplan to
+# its detailed route while the tile routes, and times its ECO round and
+# final stages on the routed tile's views. The placed tile's abstract cannot
+# serve the top's clock stage, since its clk pin carries every flop's load
+# (run top-9a). The obstructions cover the die in every view, and the pins
+# are placed by script, so the routed tile's LEF matches this one.
+TILE_CLOCK_VIEWS := $(TILE)/clock_views
+clock_views_env = $(tile_env) THREADS=$(TILE_THREADS) ABSTRACT_SOURCE=$(TILE)/4_clock.odb ABSTRACT_DIR=$(TILE_CLOCK_VIEWS) \
+  PARASITICS=estimated ABSTRACT_CLOCK=propagated
+
+$(TILE_CLOCK_VIEWS)/eis_tile.lef: $(TILE)/4_clock.odb $(TILE)/abstract.sum
+	@$(run) eis_tile/clock_views_slow $(TILE)/logs/clock_views_slow.log \
+	  env $(clock_views_env) CORNER=slow $(openroad_run) flow/eis_tile/abstract.tcl
+	@$(run) eis_tile/clock_views_typical $(TILE)/logs/clock_views_typical.log \
+	  env $(clock_views_env) CORNER=typical $(openroad_run) flow/eis_tile/abstract.tcl
+	@$(run) eis_tile/clock_views_fast $(TILE)/logs/clock_views_fast.log \
+	  env $(clock_views_env) CORNER=fast $(openroad_run) flow/eis_tile/abstract.tcl
+
+$(foreach corner,slow typical fast,$(TILE_CLOCK_VIEWS)/eis_tile_$(corner).lib): $(TILE_CLOCK_VIEWS)/eis_tile.lef
+
 # Hand-off views of the final tile. Each corner's Liberty is written in a
 # session of its own, on the routed tile's extracted parasitics.
 TILE_VIEWS := $(TILE)/views
 views_env = $(tile_env) THREADS=$(TILE_THREADS) ABSTRACT_SOURCE=$(TILE)/6_final.odb ABSTRACT_DIR=$(TILE_VIEWS) \
-  PARASITICS=extracted
+  PARASITICS=extracted ABSTRACT_CLOCK=propagated
 
 $(TILE_VIEWS)/eis_tile.lef: $(TILE)/6_final.odb $(TILE)/abstract.sum
 	@$(run) eis_tile/views_slow $(TILE)/logs/views_slow.log \
@@ -161,7 +182,7 @@ $(TILE_VIEWS)/eis_tile.%: $(TILE)/6_final.%
 	@mkdir -p $(TILE_VIEWS)
 	cp $< $@
 
-.PHONY: tile-synth tile-floorplan tile-place tile-clock tile-global tile-route tile-final tile-abstract tile-views
+.PHONY: tile-synth tile-floorplan tile-place tile-clock tile-global tile-route tile-final tile-abstract tile-clock-views tile-views
 tile-synth: $(TILE)/1_synth.v
 tile-floorplan: $(TILE)/2_floorplan.odb
 tile-place: $(TILE)/3_place.odb
@@ -170,6 +191,7 @@ tile-global: $(TILE)/5_1_global.odb
 tile-route: $(TILE)/5_route.odb $(TILE)/reports/5_route.iterations.txt
 tile-final: $(TILE)/6_final.odb $(TILE)/6_final.gds $(TILE)/reports/5_route.iterations.txt
 tile-abstract: $(EIS_TILE_LEF)
+tile-clock-views: $(TILE_CLOCK_VIEWS)/eis_tile.lef
 tile-views: $(TILE_VIEWS)/eis_tile.lef $(TILE_VIEWS)/eis_tile.v $(TILE_VIEWS)/eis_tile.pg.v $(TILE_VIEWS)/eis_tile.sdc $(TILE_VIEWS)/eis_tile.gds
 
 # Project checks of the placed tile

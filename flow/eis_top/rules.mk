@@ -14,19 +14,25 @@ top_env := BLOCK=eis_top BUILD_DIR=$(TOP)
 top_setup := $(common_tcl) flow/eis_top/setup.tcl flow/eis_top/eis_top.func.sdc flow/eis_top/eis_top.shift.sdc /opt/signoff/sdc.tcl
 
 # Tile views. Synthesis reads the placed tile's abstract, so that CI never
-# routes the tile. The floorplan and every later stage read the views named
-# by TOP_TILE_VIEWS: the routed tile's by default, or the abstract's with
-# TOP_TILE_VIEWS=build/eis_tile/abstract for an early run.
+# routes the tile. The floorplan and every stage through detailed routing
+# read the views named by TOP_BUILD_VIEWS, by default those of the tile's
+# clock stage, so that the top builds while the tile routes. The ECO round,
+# the final stage and the hand-off views read those named by
+# TOP_TILE_VIEWS, by default the routed tile's, so that the top is repaired
+# and timed on the tile as it is delivered.
+TOP_BUILD_VIEWS ?= build/eis_tile/clock_views
 TOP_TILE_VIEWS ?= build/eis_tile/views
+tile_view_env = EIS_TILE_LEF=$(1)/eis_tile.lef \
+  EIS_TILE_LIB_SLOW=$(1)/eis_tile_slow.lib \
+  EIS_TILE_LIB_TYPICAL=$(1)/eis_tile_typical.lib \
+  EIS_TILE_LIB_FAST=$(1)/eis_tile_fast.lib
+top_build_views := $(TOP_BUILD_VIEWS)/eis_tile.lef $(foreach corner,slow typical fast,$(TOP_BUILD_VIEWS)/eis_tile_$(corner).lib)
+top_build_env := $(top_env) THREADS=$(TOP_THREADS) $(call tile_view_env,$(TOP_BUILD_VIEWS))
 top_tile_lef := $(TOP_TILE_VIEWS)/eis_tile.lef
 top_tile_libs := $(foreach corner,slow typical fast,$(TOP_TILE_VIEWS)/eis_tile_$(corner).lib)
 top_tile_gds := $(TOP_TILE_VIEWS)/eis_tile.gds
 top_views := $(top_tile_lef) $(top_tile_libs)
-top_flow_env := $(top_env) THREADS=$(TOP_THREADS) \
-  EIS_TILE_LEF=$(top_tile_lef) \
-  EIS_TILE_LIB_SLOW=$(TOP_TILE_VIEWS)/eis_tile_slow.lib \
-  EIS_TILE_LIB_TYPICAL=$(TOP_TILE_VIEWS)/eis_tile_typical.lib \
-  EIS_TILE_LIB_FAST=$(TOP_TILE_VIEWS)/eis_tile_fast.lib
+top_flow_env := $(top_env) THREADS=$(TOP_THREADS) $(call tile_view_env,$(TOP_TILE_VIEWS))
 
 # Synthesis
 $(TOP)/1_synth.sum: $(EIS_TILE_LIB_SLOW) FORCE
@@ -39,48 +45,48 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.sum
 	@grep -E ' cells$$|Chip area' $(TOP)/reports/synth_stat.txt
 
 # Floorplan, macros, pins, fences and power grid
-$(TOP)/2_floorplan.sum: $(top_views) FORCE
-	@$(checksum) $@ $(top_setup) $(top_views) flow/common/scan.tcl flow/eis_top/floorplan.tcl flow/eis_top/macros.tcl \
+$(TOP)/2_floorplan.sum: $(top_build_views) FORCE
+	@$(checksum) $@ $(top_setup) $(top_build_views) flow/common/scan.tcl flow/eis_top/floorplan.tcl flow/eis_top/macros.tcl \
 	  flow/eis_top/pins.tcl flow/eis_top/fences.tcl flow/eis_top/pdn.tcl
 
 $(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(TOP)/2_floorplan.sum
 	@$(run) eis_top/2_floorplan $(TOP)/logs/2_floorplan.log \
-	  env $(top_flow_env) $(openroad_run) flow/eis_top/floorplan.tcl
+	  env $(top_build_env) $(openroad_run) flow/eis_top/floorplan.tcl
 
 # Placement with scan stitching. The layout picture needs Qt, which runs
 # here without a display.
-$(TOP)/3_place.sum: $(top_views) FORCE
-	@$(checksum) $@ $(top_setup) $(top_views) flow/common/scan.tcl flow/eis_top/scan.tcl flow/eis_top/place.tcl \
+$(TOP)/3_place.sum: $(top_build_views) FORCE
+	@$(checksum) $@ $(top_setup) $(top_build_views) flow/common/scan.tcl flow/eis_top/scan.tcl flow/eis_top/place.tcl \
 	  flow/eis_top/report_regions.tcl
 
 $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(TOP)/3_place.sum
 	@$(run) eis_top/3_place $(TOP)/logs/3_place.log \
-	  env $(top_flow_env) QT_QPA_PLATFORM=offscreen $(openroad_run) flow/eis_top/place.tcl
+	  env $(top_build_env) QT_QPA_PLATFORM=offscreen $(openroad_run) flow/eis_top/place.tcl
 
 # Clock tree and timing repair
-$(TOP)/4_clock.sum: $(top_views) FORCE
-	@$(checksum) $@ $(top_setup) $(top_views) flow/eis_top/scan.tcl flow/eis_top/scan_check.tcl flow/eis_top/clock.tcl flow/eis_top/clock_tree.tcl \
+$(TOP)/4_clock.sum: $(top_build_views) FORCE
+	@$(checksum) $@ $(top_setup) $(top_build_views) flow/eis_top/scan.tcl flow/eis_top/scan_check.tcl flow/eis_top/clock.tcl flow/eis_top/clock_tree.tcl \
 	  flow/common/clock_balance.tcl
 
 $(TOP)/4_clock.odb: $(TOP)/3_place.odb $(TOP)/4_clock.sum
 	@$(run) eis_top/4_clock $(TOP)/logs/4_clock.log \
-	  env $(top_flow_env) $(openroad_run) flow/eis_top/clock.tcl
+	  env $(top_build_env) $(openroad_run) flow/eis_top/clock.tcl
 
 # Global routing with repair, then detailed routing
-$(TOP)/5_2_repair.sum: $(top_views) FORCE
-	@$(checksum) $@ $(top_setup) $(top_views) flow/eis_top/scan.tcl flow/eis_top/clock_tree.tcl flow/common/clock_balance.tcl \
+$(TOP)/5_2_repair.sum: $(top_build_views) FORCE
+	@$(checksum) $@ $(top_setup) $(top_build_views) flow/eis_top/scan.tcl flow/eis_top/clock_tree.tcl flow/common/clock_balance.tcl \
 	  flow/eis_top/global_route.tcl
 
 $(TOP)/5_2_repair.odb: $(TOP)/4_clock.odb $(TOP)/5_2_repair.sum
 	@$(run) eis_top/5_2_repair $(TOP)/logs/5_2_repair.log \
-	  env $(top_flow_env) $(openroad_run) flow/eis_top/global_route.tcl
+	  env $(top_build_env) $(openroad_run) flow/eis_top/global_route.tcl
 
-$(TOP)/5_route.sum: $(top_views) FORCE
-	@$(checksum) $@ $(top_setup) $(top_views) flow/eis_top/route.tcl
+$(TOP)/5_route.sum: $(top_build_views) FORCE
+	@$(checksum) $@ $(top_setup) $(top_build_views) flow/eis_top/route.tcl
 
 $(TOP)/5_route.odb: $(TOP)/5_2_repair.odb $(TOP)/5_route.sum
 	@$(run) eis_top/5_route $(TOP)/logs/5_route.log \
-	  env $(top_flow_env) THREADS=$(TOP_ROUTE_THREADS) $(openroad_run) flow/eis_top/route.tcl
+	  env $(top_build_env) THREADS=$(TOP_ROUTE_THREADS) $(openroad_run) flow/eis_top/route.tcl
 
 # The table of routing iterations is a target of its own, so that a failing
 # table leaves the routed database in place

@@ -124,8 +124,9 @@ NumPy, OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME`, and the
 | `make ci` | the test command: bench, mutants and coverage at both levels beside the tile's flow through placement, then the project's checks and the early sign-off at both levels |
 | `make tile-place`, `tile-clock`, `tile-global` | the tile from RTL to a placed, clock-tree or globally routed database in `build/eis_tile/` |
 | `make tile-final`, `tile-views` | the routed tile after its ECO round, its GDS and its hand-off views |
-| `make top-place`, `top-final`, `top-views` | the same for the top, on the tile's views |
-| `make signoff` | both levels to GDS and views, `signoff run` on each, every own check and simulation, and a summary with the commit, times and verdicts in `build/checks/signoff/summary.txt` |
+| `make tile-clock-views` | the tile's timing views and LEF at its clock stage, with its tree, on which the top builds through detailed routing |
+| `make top-place`, `top-route`, `top-final`, `top-views` | the same for the top: through detailed routing on the tile's clock-stage views (`TOP_BUILD_VIEWS`), from the ECO round on the routed tile's views (`TOP_TILE_VIEWS`) |
+| `make signoff` | both levels to GDS and views, the top's build through detailed routing beside the tile's routing, `signoff run` on each, every own check and simulation, and a summary with the commit, times and verdicts in `build/checks/signoff/summary.txt` |
 | `make check-utilization`, `check-channels`, `check-outline`, `check-slvt`, `check-clocks`, `flat-timing`, `check-views` | the project's own checks of targets that the sign-off does not measure |
 | `make slice-place SLICE_DB=...`, `make check-slices SLICE_DB=...` | place the slice registers in their columns on a database, and report any slice register outside its column |
 | `make sim-scan`, `sim-fourstate`, `check-latency` | scan shift through every chain, the four-state reset simulation in Icarus, and the latency bench |
