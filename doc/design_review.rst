@@ -243,9 +243,16 @@ it. The state says whether it is fixed, and by which run.
        the tile's sign-off beside the top's build, and writes a summary.
        Its first run from an empty ``build/`` routed the tile in 3 hours 37
        minutes, then lost the routed tile when the own iteration table failed
-       inside the routing recipe (since fixed). As built, the whole run takes
-       longer than a session. Open.
-     - run ``signoff-1``
+       inside the routing recipe (since fixed). The top now builds from its
+       floorplan to its detailed route on the tile's clock-stage views
+       while the tile routes, and is repaired and timed on the routed
+       tile's views from its ECO round on, so the top no longer waits for
+       the tile's route. The two routings then share the machine: the
+       tile's took 6.1 hours of processor time in iteration 0 alone in
+       run ``signoff-2``, so the two levels' routing iterations are more
+       work than 15 cores do in six hours unless they get cheaper (C18).
+       Open.
+     - runs ``signoff-1``, ``signoff-2``
    * - C10
      - CI took 49 to 61 minutes, its steps one after another.
      - minor
@@ -292,10 +299,12 @@ scripts against the records.
        buffers reach the pins 2.8 ns after the port.
      - serious
      - The top's clock stage cannot start before the tile's clock stage.
-       The top can be built only on views with the tile's tree in them,
-       which bounds how early the top's flow can start in ``make signoff``.
-       Open.
-     - run ``top-9a``
+       ``make tile-clock-views`` writes the views of the tile's clock stage
+       with its tree propagated, and the top builds on them through its
+       detailed route. The target's views equal those of runs ``top-9b``
+       and ``top-10a``. Fixed in the flow; the top's ECO round on the
+       routed tile's views has not yet run.
+     - runs ``top-9a``, ``top-9b``, ``top-10a``
    * - C14
      - The top's clock stage aims the tiles with the latest arrivals and
        the tile view's ``max_clock_tree_path`` (248.3 ps), while the own
