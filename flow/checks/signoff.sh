@@ -62,36 +62,43 @@ rtl_sims() {
 rtl_sims &
 
 # The tile through its clock stage and that stage's views, on which the
-# top builds from its floorplan to its detailed route while the tile
-# routes. Both run at their pinned thread counts, which together exceed the
-# machine's cores while both route.
+# top builds from its floorplan to its global route while the tile routes.
+# The two levels' detailed routings run one after the other: each takes
+# about 21 to 23 GB at its pinned thread count, and a top route started
+# beside the tile's was killed for lack of memory (run top-7).
 step tile_clock_views "$MAKE" tile-clock-views
 top_build() {
-  step top_route "$MAKE" top-route
+  step top_global "$MAKE" top-global
 }
 top_build &
 top_pid=$!
 
-# The tile to GDS and its hand-off views
+# The tile to GDS: detailed routing, ECO round and final stage
 step tile_final "$MAKE" tile-final
+
+# The top's detailed routing, then its ECO round and final stage, which
+# time it on the routed tile's views and so wait for them, beside the
+# tile's views, sign-off and checks
+wait $top_pid
+top_finish() {
+  step top_route "$MAKE" top-route
+  while [[ ! -f $out/tile_views.verdict ]]; do
+    sleep 30
+  done
+  step top_final "$MAKE" top-final
+  step top_views "$MAKE" top-views
+}
+top_finish &
+top_pid=$!
 step tile_views "$MAKE" tile-views
 
 # The tile's sign-off and its slice and floorplan checks on the final
-# layout read only the tile, so they run beside the top's build
-tile_side() {
-  level eis_tile
-  step tile-final-checks "$MAKE" tile-final-checks CHECK_PARASITICS=spef
-}
-tile_side &
-tile_pid=$!
-
-# The top's ECO round and final stage time it on the routed tile's views
+# layout read only the tile
+level eis_tile
+step tile-final-checks "$MAKE" tile-final-checks CHECK_PARASITICS=spef
 wait $top_pid
-step top_final "$MAKE" top-final
-step top_views "$MAKE" top-views
 
-# The top's sign-off reads the tile's, so it waits for that run
-wait $tile_pid
+# The top's sign-off reads the tile's, so it follows that run
 level eis_top
 
 # The project's own checks of both final layouts, with extracted parasitics
@@ -105,7 +112,7 @@ step sim-scan "$MAKE" sim-scan SCAN_TILE_NETLIST=build/eis_tile/6_final.v SCAN_T
 wait
 
 # Every step counts, and one that left no verdict failed
-steps=(sim-fourstate check-latency tile_clock_views top_route tile_final tile_views signoff_eis_tile tile-final-checks top_final top_views
+steps=(sim-fourstate check-latency tile_clock_views top_global tile_final top_route tile_views signoff_eis_tile tile-final-checks top_final top_views
   signoff_eis_top check-utilization check-channels check-outline check-slvt check-clocks flat-timing check-views sim-scan)
 failed=0
 {

@@ -147,11 +147,12 @@ $(TOP_VIEWS)/eis_top.lef: $(TOP)/6_final.odb $(TOP)/views.sum
 
 $(filter-out $(TOP_VIEWS)/eis_top.lef,$(top_handoff)): $(TOP_VIEWS)/eis_top.lef
 
-.PHONY: top-synth top-floorplan top-place top-clock top-route top-eco top-final top-views top-early clean-top
+.PHONY: top-synth top-floorplan top-place top-clock top-global top-route top-eco top-final top-views top-early clean-top
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-place: $(TOP)/3_place.odb
 top-clock: $(TOP)/4_clock.odb
+top-global: $(TOP)/5_2_repair.odb
 top-route: $(TOP)/5_route.odb $(TOP)/reports/5_route.iterations.txt
 top-eco: $(TOP)/5_eco.odb
 top-final: $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/reports/5_route.iterations.txt
