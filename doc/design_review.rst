@@ -244,14 +244,13 @@ it. The state says whether it is fixed, and by which run.
        Its first run from an empty ``build/`` routed the tile in 3 hours 37
        minutes, then lost the routed tile when the own iteration table failed
        inside the routing recipe (since fixed). The top now builds from its
-       floorplan to its detailed route on the tile's clock-stage views
-       while the tile routes, and is repaired and timed on the routed
-       tile's views from its ECO round on, so the top no longer waits for
-       the tile's route. The two routings then share the machine: the
-       tile's took 6.1 hours of processor time in iteration 0 alone in
-       run ``signoff-2``, so the two levels' routing iterations are more
-       work than 15 cores do in six hours unless they get cheaper (C18).
-       Open.
+       floorplan to its global route on the tile's clock-stage views while
+       the tile routes, and is repaired and timed on the routed tile's
+       views from its ECO round on. The two detailed routings still run one
+       after the other, since each needs 21 to 23 GB of the machine's 47
+       GB, and the tile's alone took 6.1 hours of processor time in its
+       iteration 0 in run ``signoff-2``. Unless routing gets cheaper at
+       both levels (C18), the whole run does not fit six hours. Open.
      - runs ``signoff-1``, ``signoff-2``
    * - C10
      - CI took 49 to 61 minutes, its steps one after another.
@@ -301,7 +300,7 @@ scripts against the records.
      - The top's clock stage cannot start before the tile's clock stage.
        ``make tile-clock-views`` writes the views of the tile's clock stage
        with its tree propagated, and the top builds on them through its
-       detailed route. The target's views equal those of runs ``top-9b``
+       global and detailed routes. The target's views equal those of runs ``top-9b``
        and ``top-10a``. Fixed in the flow; the top's ECO round on the
        routed tile's views has not yet run.
      - runs ``top-9a``, ``top-9b``, ``top-10a``

@@ -126,7 +126,7 @@ NumPy, OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME`, and the
 | `make tile-final`, `tile-views` | the routed tile after its ECO round, its GDS and its hand-off views |
 | `make tile-clock-views` | the tile's timing views and LEF at its clock stage, with its tree, on which the top builds through detailed routing |
 | `make top-place`, `top-route`, `top-final`, `top-views` | the same for the top: through detailed routing on the tile's clock-stage views (`TOP_BUILD_VIEWS`), from the ECO round on the routed tile's views (`TOP_TILE_VIEWS`) |
-| `make signoff` | both levels to GDS and views, the top's build through detailed routing beside the tile's routing, `signoff run` on each, every own check and simulation, and a summary with the commit, times and verdicts in `build/checks/signoff/summary.txt` |
+| `make signoff` | both levels to GDS and views, the top's build through global routing beside the tile's routing, `signoff run` on each, every own check and simulation, and a summary with the commit, times and verdicts in `build/checks/signoff/summary.txt` |
 | `make check-utilization`, `check-channels`, `check-outline`, `check-slvt`, `check-clocks`, `flat-timing`, `check-views` | the project's own checks of targets that the sign-off does not measure |
 | `make slice-place SLICE_DB=...`, `make check-slices SLICE_DB=...` | place the slice registers in their columns on a database, and report any slice register outside its column |
 | `make sim-scan`, `sim-fourstate`, `check-latency` | scan shift through every chain, the four-state reset simulation in Icarus, and the latency bench |
