@@ -138,8 +138,11 @@ within x = 30 to 60 um and y = 10 to 40 um, where the position queue's
 64 entries and their read multiplexers sit. That area holds 64% of cells
 after placement and 75% after the clock tree and repair, whose 64 gated
 branches of the queue add about 260 clock buffers there, and peaks at 87.5%
-in one 10 um bin. The router spends its time and leaves its markers where
-the cells are densest, so the route time comes down only with that density.
+in one 10 um bin. The router leaves its markers where the cells are
+densest. Where it spends its time is not logged by region: iterations 0 and
+1 took 7.3 and 11.6 hours of processor time, on average 11 to 12 of the 14
+threads busy, which points to work spread over the whole tile rather than a
+few slow regions.
 
 At these iteration times the tile alone takes 4 hours 12 minutes from RTL
 through routing, and the top's two passes took 2 hours 20 minutes in
