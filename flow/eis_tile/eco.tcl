@@ -3,6 +3,7 @@
 source flow/common/setup.tcl
 source flow/common/report.tcl
 source flow/eis_tile/setup.tcl
+source flow/common/eco.tcl
 
 # Load the routed database, its extracted parasitics and the change
 set start $::env(ECO_START)
@@ -30,7 +31,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend held $inst
+    lappend held [$inst getName]
   }
 }
 
@@ -38,10 +39,9 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 source $change
 global_connect
+puts "eco: [release_resized_cells $before] resized cells released to the legalizer"
 detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
+unlock_named_cells $held
 check_placement -verbose
 
 # Drop the wires of every net on a new, resized or moved cell, and on the
@@ -55,52 +55,9 @@ foreach inst [$block getInsts] {
   if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
   lappend changed $inst
 }
-set reach [ord::microns_to_dbu 0.5]
-set bin [ord::microns_to_dbu 5.0]
-set bins {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend bins [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] $inst
-}
-set near {}
-foreach inst $changed {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $reach}]
-  set y0 [expr {[$box yMin] - $reach}]
-  set x1 [expr {[$box xMax] + $reach}]
-  set y1 [expr {[$box yMax] + $reach}]
-  dict set near [$inst getName] $inst
-  for {set column [expr {$x0 / $bin - 1}]} {$column <= $x1 / $bin} {incr column} {
-    for {set row [expr {$y0 / $bin - 1}]} {$row <= $y1 / $bin} {incr row} {
-      if {![dict exists $bins $column,$row]} continue
-      foreach other [dict get $bins $column,$row] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1} continue
-        if {[$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
-        dict set near [$other getName] $other
-      }
-    }
-  }
-}
-set touched {}
-dict for {name inst} $near {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-puts "eco: [llength $changed] new, resized or moved cells, [dict size $near] with their neighbours"
-set rewired 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rewired
-  }
-}
-puts "eco: [dict size $touched] nets on these cells, $rewired wires removed for rerouting"
+lassign [remove_wires_near $changed 0.5] near nets removed
+puts "eco: [llength $changed] new, resized or moved cells, $near with their neighbours"
+puts "eco: $nets nets on these cells, $removed wires removed for rerouting"
 
 # Route the nets whose pins changed or moved, on fresh guides. Each
 # iteration costs about as much as a full pass (see the routing stage), so

@@ -84,7 +84,7 @@ TILE_ECO ?= flow/eis_tile/eco_timing.tcl
 tile_routed := $(if $(TILE_ECO),$(TILE)/5_eco.odb,$(TILE)/5_route.odb)
 
 $(TILE)/5_eco.sum: FORCE
-	@$(checksum) $@ $(tile_setup) flow/common/report.tcl flow/eis_tile/eco.tcl $(TILE_ECO)
+	@$(checksum) $@ $(tile_setup) flow/common/report.tcl flow/common/eco.tcl flow/eis_tile/eco.tcl $(TILE_ECO)
 
 $(TILE)/5_eco.odb: $(TILE)/5_route.odb $(TILE)/5_eco.sum
 	@$(run) eis_tile/5_eco $(TILE)/logs/5_eco.log \

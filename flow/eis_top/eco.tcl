@@ -3,6 +3,7 @@
 source flow/common/setup.tcl
 source flow/eis_top/setup.tcl
 source flow/eis_top/scan.tcl
+source flow/common/eco.tcl
 
 # Load the routed database
 read_top_timing_views
@@ -49,10 +50,12 @@ if {$markers} {
   # Note each cell's master and place, and lock every placed cell, so that
   # only new and resized cells move
   set before {}
+  set held {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
+      lappend held [$inst getName]
     }
   }
 
@@ -69,37 +72,24 @@ if {$markers} {
       error $message
     }
   }
+  puts "ECO: [release_resized_cells $before] resized cells released to the legalizer"
   detailed_placement -max_displacement {3000 600}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
+  unlock_named_cells $held
   global_connect
   check_placement -verbose
 
-  # Rip up the wires of every net on a new, resized or moved cell, then route
-  # them again
+  # Rip up the wires of every net on a new, resized or moved cell and on
+  # the cells beside it, then route them again
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
       continue
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set changed [$net getName] $net
-      }
-    }
+    lappend changed $inst
   }
-  foreach net [dict values $changed] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "ECO: [dict size $changed] nets rerouted"
+  lassign [remove_wires_near $changed 0.5] near nets removed
+  puts "ECO: [llength $changed] new, resized or moved cells, $near with their neighbours, $nets nets, $removed wires removed for rerouting"
   global_route -end_incremental -congestion_report_file $reports_dir/5_eco_congestion.rpt
   detailed_route -output_drc $reports_dir/5_eco_drc.rpt -droute_end_iter 20 -verbose 1
   if {![design_is_routed]} {

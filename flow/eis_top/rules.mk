@@ -97,7 +97,7 @@ $(TOP)/reports/5_route.iterations.txt: $(TOP)/5_route.odb flow/checks/route_iter
 
 # ECO round on the routed database, timed with extracted parasitics
 $(TOP)/5_eco.sum: $(top_views) FORCE
-	@$(checksum) $@ $(top_setup) $(top_views) flow/eis_top/scan.tcl flow/eis_top/eco.tcl
+	@$(checksum) $@ $(top_setup) $(top_views) flow/eis_top/scan.tcl flow/common/eco.tcl flow/eis_top/eco.tcl
 
 $(TOP)/5_eco.odb: $(TOP)/5_route.odb $(TOP)/5_eco.sum
 	@$(run) eis_top/5_eco $(TOP)/logs/5_eco.log \
