@@ -17,9 +17,16 @@ set_dont_use $dont_use_cells
 unset_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
 unset_dont_use [get_lib_cells */HB*]
 set_routing_layers -signal [join $route_layers -] -clock M4-[lindex $route_layers 1]
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_eco_start.spef
-read_spef $build_dir/5_eco_start.spef
+# Time the start on the parasitics that its own stage extracted after
+# saving it. Extraction here would drop the router's patches from the
+# database in memory, and the ECO's routing would then face them all again:
+# in run signoff-2 it counted 581,878 violations a third of the way through
+# its first iteration.
+set start_spef [file rootname $start].spef
+if {![file exists $start_spef]} {
+  error "no parasitics $start_spef beside $start"
+}
+read_spef $start_spef
 report_stage eco_start
 
 # Lock every cell of the start, so that only new and resized cells move,
