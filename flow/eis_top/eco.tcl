@@ -25,7 +25,16 @@ proc extract_routed {spef} {
     read_spef -corner $corner $spef
   }
 }
-extract_routed $build_dir/5_route.spef
+# Time the route on the parasitics that its own stage extracted after
+# saving it. Extraction here would drop the router's patches from the
+# database in memory, and the ECO's routing would face them all again (run
+# signoff-2, at the tile).
+if {![file exists $build_dir/5_route.spef]} {
+  error "no parasitics $build_dir/5_route.spef beside the routed database"
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/5_route.spef
+}
 report_stage_timing 5_eco_start
 set setup_slack [worst_slack -max -corner slow]
 set hold_slack [worst_slack -min -corner fast]

@@ -33,7 +33,12 @@ if {![design_is_routed -verbose]} {
   puts "5_route: some nets are left open"
 }
 
-# Check and save
+# Check and save, then extract the routed wires for the ECO round, which
+# times the route on them: extraction drops the router's patches from the
+# database in memory, so it comes after the save
 check_supplies
 report_design_area
 save_stage 5_route
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_route.spef
