@@ -170,10 +170,11 @@ it. The state says whether it is fixed, and by which run.
      - serious
      - The tile routes through iteration 6 and writes a table of markers,
        classes and time by iteration. In ``signoff-1`` the markers fell from
-       15,639 to 1 in 3 hours 37 minutes, but each of iterations 0 to 3 cost
-       34 to 57 minutes whatever was left (C18). Fixed at the tile, not yet
-       signed off; open at the top, which has not routed past iteration 1.
-     - runs ``tile-8`` and ``signoff-1`` (tile)
+       15,639 to 1 in 3 hours 37 minutes, and in ``signoff-2`` from 16,189
+       to 0 in 3 hours 18 minutes, but each of iterations 0 to 3 cost 30 to
+       57 minutes whatever was left (C18). Fixed at the tile. The top now
+       routes through iteration 6 too, and has not yet run it.
+     - runs ``tile-8``, ``signoff-1`` and ``signoff-2`` (tile)
    * - C2
      - The tile's north band reached 79 to 98% cell density in 5 um bins.
        Equal stage bands put the coordinate pipeline's widest stages there
@@ -216,9 +217,12 @@ it. The state says whether it is fixed, and by which run.
      - No timing ECO had run at either level.
      - moderate
      - The tile's ECO round (slew with a 10% margin, setup, hold) is the
-       default, and it reroutes the nets beside every changed cell too.
-       No ECO round has run to its end. Open.
-     - run ``signoff-1``
+       default, and it reroutes the nets beside every changed cell too. Its
+       first runs, in ``signoff-2``, found two faults, both fixed at both
+       levels: a resized cell stayed locked and overlapped its neighbour,
+       and extracting the routed database before the change dropped the
+       router's patches. No ECO round has run to its end. Open.
+     - run ``signoff-2``
    * - C7
      - 181 top pins miss the slew limit, led by the SE pins of clock gates
        outside the scan-enable tree, and 26 tile pins by up to 28 ps.
@@ -290,8 +294,12 @@ scripts against the records.
      - moderate
      - Late gates are hung on an earlier net of the tree and early groups
        get delay cells. Skew at the clock stage falls to 39.8 ps at SS and
-       26.8 ps at FF. Fixed at the clock stage; not yet routed.
-     - run ``tile-9k``
+       26.8 ps at FF, but on the routed and extracted wires of
+       ``signoff-2`` it is 60.3 ps at SS (mean 278.9 ps) and 44.2 ps at FF,
+       and the worst setup path (-20.9 ps) launches from a flop behind the
+       ungated tree's two delay buffers. The balance, set on estimated
+       wires, does not hold once routed. Open.
+     - runs ``tile-9k``, ``signoff-2``
    * - C13
      - The placed tile's abstract gives ``clk`` the input load of all
        11,306 flops, since the tile has no tree yet, and the top's tile

@@ -427,3 +427,39 @@ No detailed routing, extraction or sign-off ran on ``top-10a``, and
 ``make`` was not used: the stages ran from a copy of the working tree with
 the recipe's environment, on copies of ``top-9b``'s databases. The
 insertion and alignment figures rest on the tile's clock-stage view.
+
+Run top-10b
+-----------
+
+Run ``top-10b`` built the top with ``make`` from synthesis to global route
+with repair at 3 threads, on a clone of commit ``db5715f`` with the
+clock-stage views of ``tile-9k`` in the place of the tile's abstract (the
+views that ``make tile-clock-views`` now writes, byte for byte). It is the
+first build with every committed top change together: the column reset
+registers kept apart (C19), the pins by script, the wider grid, the clock
+from the floorplan with the tiles fed from the trunk's halves, and the scan
+enable's repair at global route.
+
+.. code-block:: text
+
+   3_place: WNS 13.8 ps, TNS 0.0 ps at the slow corner
+   tiles aimed at 284.8 ps, 0 delay cells added
+   4_clock: clk at 19595 register pins from 509.8 to 617.3 ps, mean 546.1 ps, spread 107.5 ps
+   4_clock: clk at 8 tile pins from 275.0 to 276.8 ps, mean 275.8 ps, spread 1.8 ps, 536.3 to 538.1 ps at the tiles' registers with their 261.3 ps insertion delay
+   4_clock: WNS -2.1 ps, TNS -7.7 ps at the slow corner
+   5_2_repair: WNS -2.7 ps, TNS -2.7 ps at the slow corner
+   5_2_repair: worst hold slack -27.1 ps at the fast corner
+
+Global route ends without overflow (22.4% of the routing resources used).
+The worst setup path, -2.7 ps, runs again from ``u_combiner.drop_count[0]``
+to the enable of a lane clock gate, now ``g_tile[6].g_buffer[1].g_lane[7]``;
+the reset path of ``top-9b`` is gone. The latest register arrival at the
+clock stage, 617.3 ps, is 26 ps later than in ``top-10a`` on ``top-9b``'s
+placement, so the spread of the clock depends on the placement it is built
+on; the own clock check was not run on this database. Hold at FF is left
+to the ECO round on the routed tile's views.
+
+Detailed routing did not run: the tile's routing and ECO round in run
+``signoff-2`` held 21 to 24 GB, and the top's routing needs about as much
+of the machine's 47 GB (run ``top-7`` was killed for lack of memory beside
+the tile's).

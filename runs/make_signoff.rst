@@ -149,3 +149,105 @@ through routing, and the top's two passes took 2 hours 20 minutes in
 ``top-8``, after the top's 1 hour of earlier stages and before both sign-off
 runs. A whole ``make signoff`` therefore does not fit in a six-hour session
 as built.
+
+Run signoff-2
+-------------
+
+Run ``signoff-2`` is the second ``make signoff`` from an empty ``build/``. It
+ran on a clone of commit ``d2e6453``, started at 11:07:16 on 2026-12-26,
+with the thread counts that the rules pin (7 for the tile's stages, 14 for
+its detailed routing and ECO round). Beside it ran the clock-stage and
+global-route experiments ``top-10a`` (2 threads, 11:09 to 11:52) and the
+top's build ``top-10b`` (3 threads, 12:02 to 12:58), and one-thread checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - threads
+     - wall time
+     - result
+   * - ``sim-fourstate``, ``check-latency``
+     - 1
+     - 39 s, 51 s
+     - pass
+   * - tile synthesis to global route with repair
+     - 7
+     - 24 min 30 s (58, 54, 431, 283, 305 and 336 s)
+     - no overflow, WNS +5.1 ps, hold +8.0 ps at FF, as in ``tile-9k``
+   * - tile detailed route, extraction and timing
+     - 14
+     - 3 h 24 min (12,284 s)
+     - 0 markers; extracted WNS -20.9 ps (TNS -46.9 ps), hold +2.0 ps at FF,
+       no slew or capacitance miss
+   * - tile ECO round
+     - 14
+     - 135 s
+     - failed in its placement check (below)
+
+Every stage up to the global route repeated ``tile-9k`` to the picosecond.
+
+Detailed routing
+----------------
+
+The routing stage's own table (``build/eis_tile/reports/5_route.iterations.txt``):
+
+.. code-block:: text
+
+   iteration kind          violations  minutes   total  classes
+           0 optimization       16189     29.8    29.8
+           1 optimization        2629     52.9    82.7  Lef58EolKeepOut M2 420, Metal Spacing M3 413, Recheck M2 279, Lef58EolKeepOut M4 241
+           2 optimization        1965     38.7   121.4  Metal Spacing M3 329, Lef58EolKeepOut M2 312, Recheck M2 216, Lef58EolKeepOut M4 170
+           3 optimization         111     35.5   156.9  Metal Spacing M3 23, Metal Spacing M4 11, Recheck M3 11, Metal Spacing M5 10
+           4 optimization           4     20.5   177.4  Metal Spacing M3 1, Metal Spacing M4 1, Lef58CutSpacingTable V3 1, Recheck M2 1
+           5 guides tiles           3      7.3   184.7  Metal Spacing M3 1, Metal Spacing M4 1, Lef58CutSpacingTable V3 1
+           6 stubborn tiles          0     13.1   197.8
+
+The router's processor times for iterations 0 to 6 were 6.1, 11.0, 7.9,
+5.8, 1.3, 0.1 and 2.6 hours, 34.8 hours in all (peak memory 24.0 GB).
+Iterations 0 to 3 kept 10 to 12 of the 14 threads busy on average,
+iteration 4 about 4 and iteration 5 one. The tile now routes clean, in 3
+hours 18 minutes of routing, 19 minutes less than ``signoff-1`` on a less
+busy machine.
+
+.. image:: pictures/eis_tile_route_signoff2.png
+
+The picture is the routing stage's own, without the power grid, scaled to
+900 pixels wide with ImageMagick's ``convert``.
+
+On the extracted wires the clock reaches the registers at 258.5 to 318.9 ps
+at SS (mean 278.9 ps, skew 60.3 ps) and 148.1 to 192.3 ps at FF (skew
+44.2 ps), where the clock stage had estimated 302.9 ps and 39.8 ps at SS.
+The worst setup path, -20.9 ps, runs from ``u_queue.issue_q[3]`` to
+``u_fetch.h1_pos_x_q[13]``: the launching flop hangs behind the two delay
+buffers (``delaybuf_22_clk``, ``delaybuf_23_clk``) that the clock stage put
+in front of the ungated registers' tree to meet the gated groups, and is
+clocked at 295.0 ps, while the capturing flop, behind ``u_fetch``'s clock
+gate, is clocked at 248.3 ps. The balancing of run ``tile-9k`` was judged
+on estimated wires and does not hold on the routed ones (C12).
+
+The ECO round
+-------------
+
+The ECO round repaired 57 hold buffers and resized 6 cells, then stopped in
+its placement check:
+
+.. code-block:: text
+
+   [WARNING DPL-0005] Overlap check failed (1).
+    u_fetch.h1_pos_y_q\[7\]$_DFF_P_ (SDFHx2_ASAP7_75t_R) overlaps _59625_ (INVx1_ASAP7_75t_R)
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The round locks every cell so that only new cells move, and the repair had
+upsized the locked flop in place over its neighbour. ``make signoff`` went
+on to the tile's views, whose recipe ran the same ECO round again, and the
+run was stopped at 15:00. The round now releases resized cells to the
+legalizer (commit ``3a41dbc``).
+
+Started again from the routed database with that fix, the round's detailed
+routing counted 581,878 violations a third of the way through its first
+iteration and was stopped. The round had extracted the routed database
+before its change, and extraction drops the router's patches from the
+database in memory, so the router met every patch again. The round now
+times its start on the routing stage's own parasitics (commit ``e0d8021``),
+and the top's round does the same.

@@ -280,3 +280,23 @@ tile's abstract. The tile's ``tile-5`` row gives its extracted figures.
      - not routed
      - not recorded
      - ``eis_top_clock.rst``
+   * - top-10b
+     - eis_top by ``make`` on the tile's clock-stage views, every committed top change
+     - global route with repair
+     - -2.7
+     - -0.00
+     - -27.1
+     - 0
+     - not routed
+     - not recorded
+     - ``eis_top_clock.rst``
+   * - signoff-2
+     - both levels by ``make signoff`` from an empty ``build/``, commit ``d2e6453``
+     - tile routed to 0 markers; the tile's ECO round failed its placement check; stopped
+     - -20.9 (tile, extracted)
+     - -0.05
+     - 2.0
+     - 0
+     - 0 routing markers
+     - 8,143 (tile)
+     - ``make_signoff.rst``
