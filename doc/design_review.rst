@@ -373,5 +373,25 @@ scripts against the records.
      - moderate
      - The top's synthesis keeps the reset pipeline's registers apart, one
        for each column. The netlist holds four, and the early sign-off
-       passes on it. Fixed in synthesis; not yet placed.
-     - top synthesis, ``signoff run --early``
+       passes on it. In ``top-10b``, built with it, the reset path is no
+       longer among the misses at global route. Fixed; not yet routed.
+     - top synthesis, ``signoff run --early``, run ``top-10b``
+   * - C20
+     - The tile's sign-off reads clock slew of 87.9 ps at TT against 60 ps on
+       10 register clock pins. The leaf net of ``u_fetch``'s ``hc`` clock
+       gate drives 9 flops from x = 24.5 to 78.2 um, 54 um of wire, from one
+       buffer at x = 43.6 um.
+     - moderate
+     - Open. The top's clock stage splits leaves that reach registers over
+       50 um away; the tile's does not, and these flops lie within 35 um of
+       their buffer, so the tile needs a shorter reach. Not yet tried.
+     - run ``signoff-2n``
+   * - C21
+     - The tile's ECO round stopped on DRT-1231 (``u_queue.g_entry[13]
+       .pos_y_q[5]/D`` without an access point) in its first routing
+       iteration, after removing the wires of 1,557 nets on 697 changed and
+       neighbouring cells within 0.5 um.
+     - serious
+     - Open. No ECO round has finished at either level, so the tile's setup
+       miss (-20.9 ps) stands.
+     - run ``signoff-2``

@@ -13,31 +13,32 @@ through-bus.
 The picture shows `eis_top` after two passes of detailed routing (run
 `top-8`), without the power grid: the eight tiles in two rows, the spine
 between them with the 16 cache banks, and the west column with the AXI, APB
-and control logic. The tile routed to 1 marker in run `signoff-1` is in
-`runs/pictures/eis_tile_route_signoff1.png`.
+and control logic. The tile routed clean in run `signoff-2` is in
+`runs/pictures/eis_tile_route_signoff2.png`.
 
 ## Status
 
 The design is **not signed off**, and release 1.0 has not been made. Only
 `SIGNOFF PASS` from the `signoff` command counts as signed off.
 
-- The last whole sign-off runs are those of the tile of run `tile-7` (recorded
-  at commit `d4c280d`), which ended in `SIGNOFF FAIL` with 20 checks passed,
-  and of the top of run `top-8` (built from commit `ab4bc2d`), which ended in
-  `SIGNOFF OPEN` with 21 checks passed. Every miss stands in
-  `signoff/pending` with its figure and run.
-- `make signoff` has run once from an empty `build/`, as run `signoff-1` on
-  commit `3633134`. It passed the RTL simulations and routed the tile from
-  15,639 to 1 marker in 3 hours 37 minutes, with extracted setup -10.0 ps
-  and hold +1.5 ps. The project's own routing-iteration table then failed on
-  a good log, `make` deleted the routed tile, and the run was stopped before
-  the tile's ECO, views and sign-off and before the top
-  (`runs/make_signoff.rst`). The table is fixed and no longer inside the
-  routing recipe.
+- The last whole sign-off run of the tile is `signoff-2n`: the tile of the
+  `make signoff` run `signoff-2` (commit `d2e6453`), routed in detail to 0
+  markers and taken to its final stage without an ECO round. Routing, DRC,
+  LVS, electrical rules, IR drop, power, equivalence and the benches pass.
+  Two misses are left: setup -20.9 ps at SS on 4 endpoints, and clock slew
+  at TT of 87.9 ps against 60 ps on 10 pins. The last whole sign-off of the
+  top is that of run `top-8` (commit `ab4bc2d`, `SIGNOFF OPEN`). Every miss
+  stands in `signoff/pending`.
+- `make signoff` has run twice from an empty `build/` and reached its end
+  neither time (`runs/make_signoff.rst`). In `signoff-2` the tile routed
+  from 16,189 to 0 markers in 3 hours 18 minutes. Its ECO round then
+  stopped, first on a resized cell that stayed locked, then on the patches
+  that extraction dropped, then on DRT-1231 in its routing. The first two
+  faults are fixed; the third is open.
 - Later runs changed the flow at both levels and were judged at the stage
   that shows each change (placement, clock tree or global route). Their
-  figures stand in the table below with their runs. None of them has been
-  routed in detail and signed off yet.
+  figures stand in the table below with their runs. Of the top's, none has
+  been routed in detail and signed off yet.
 
 The RTL is frozen. Later RTL changes need a reason from a report, a review or
 a failing test. The top's outline at freeze is 492.156 x 327.780 um
@@ -47,8 +48,8 @@ a failing test. The top's outline at freeze is 492.156 x 327.780 um
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 0.888 ns | tile, final and extracted: WNS -13.8 ps on 3 endpoints, hold -3.8 ps at FF (sign-off: -13.8 ps, hold -3.3 ps on one scan input); routed in seven iterations and extracted, before any ECO: -10.0 ps (TNS -26.3 ps) and hold +1.5 ps | `tile-7`; `signoff-1` |
-| top timing | 0.888 ns | extracted after two passes of detailed routing: WNS -64.9 ps, hold -24.6 ps; with every committed change but the reset registers, -57.0 ps (the merged reset register, since split) and hold -30.9 ps after global route and repair (estimated) | `top-8`; `top-9b` |
+| core clock, SS 0.63 V 100 C, 5% OCV | 0.888 ns | tile, routed clean and extracted without an ECO round: WNS -20.9 ps on 4 endpoints (TNS -46.9 ps), hold met (sign-off: the same) | `signoff-2`, `signoff-2n` |
+| top timing | 0.888 ns | extracted after two passes of detailed routing: WNS -64.9 ps, hold -24.6 ps; with every committed change, -2.7 ps and hold -27.1 ps after global route and repair (estimated) | `top-8`; `top-10b` |
 | throughput | at least 1.272 samples a cycle | 1.309 (`workload` bench run, 200-cycle read latency) | `signoff run --only bench` |
 | tile size | about 25,000 cells | 42,194 cells from synthesis at `CYCLES_PER_SAMPLE` 4, 45,906 routed | `tile-7` |
 | top's own logic | about 16,000 cells | 46,279 from synthesis, 51,553 placed | `top-3` |
@@ -57,16 +58,16 @@ a failing test. The top's outline at freeze is 492.156 x 327.780 um
 | top outline | about 3:2 | 492.156 x 327.780 um, 1.50 | `make check-outline` on `top-3` |
 | channels between tiles | at most 12 um | 6.000 um | `make check-channels` |
 | SLVT share | at most 32% of cells | tile 1.34%, top 0%, engine 1.18% (before routing) | `make check-slvt`, `runs/own_checks.rst` |
-| tile clock tree | 300 ps mean insertion, 44 ps skew | routed and extracted: 264.1 ps mean, 41.2 ps skew at SS (met); at the clock stage of the current flow 302.9 ps and 39.8 ps (estimated) | `make check-clocks` on `tile-7`; `tile-9k` |
-| top clock tree | 500 ps mean insertion, 44 ps skew at the flops | routed and extracted: 558.7 ps mean and 162.7 ps skew at SS (missed); the tree built from the floorplan reads 497.7 ps and 70.2 ps at its clock stage on the tile's clock-stage views, with every tile 17 to 28 ps late (estimated, skew and alignment missed) | `make check-clocks` on `top-8`; `top-9b` |
+| tile clock tree | 300 ps mean insertion, 44 ps skew | routed and extracted: 278.9 ps mean, 60.3 ps skew at SS (skew missed), where the clock stage estimated 302.9 ps and 39.8 ps; the sign-off reads clock slew of 87.9 ps at TT on 10 pins against 60 ps | tile stage reports and `signoff run` of `signoff-2n` |
+| top clock tree | 500 ps mean insertion, 44 ps skew at the flops | routed and extracted: 558.7 ps mean and 162.7 ps skew at SS (missed); the tree built from the floorplan, with the tiles fed from the trunk's halves, reads 502.8 ps and 70.2 ps at its clock stage on the tile's clock-stage views, the tiles within 4 ps at SS and 12.8 to 14.2 ps late at FF (estimated; skew, insertion and FF alignment missed) | `make check-clocks` on `top-8`; `top-10a` |
 | cache read, uncontended | at most 7 cycles | 7 cycles, every one of 4,541 reads | `make check-latency`, `runs/simulations.rst` |
 | through-bus latency | exactly 2 cycles | 2 cycles, 3,367 words | `make check-latency` |
 | scan chains | every flop on a chain | 8 tile chains of 1,413 or 1,414 flops and 9 top chains, shifted through on the final netlists of `tile-7` and `top-8` | `make sim-scan`, `runs/simulations.rst` |
 | coverage | 90% of lines and branches | top 100% and 99.87%, tile 100% and 100% | `signoff run --only coverage` |
-| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.53% on VDD and 0.50% on VSS; top 3.58% on VDD and 4.13% on VSS with the supply model of the integration notes (missed); the wider grid now in the flow halves the worst drop on a like-for-like analysis at placement, not yet with the sign-off | `signoff run` on `tile-7`, `--only ir` on `top-8`; `top-9a` |
-| routing | no violations, DRC and LVS clean | signed off: tile 3,978 violations, 129 DRC markers, 168 LVS shorts; top 7,637, 817 and 462 (both after two full passes, missed); the tile routed through seven iterations ends at 1 marker, not yet signed off | `tile-7`, `top-8`; `signoff-1` |
+| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.47% on each rail; top 3.58% on VDD and 4.13% on VSS with the supply model of the integration notes (missed); the wider grid now in the flow halves the worst drop on a like-for-like analysis at placement, not yet with the sign-off | `signoff run` on `signoff-2n`, `--only ir` on `top-8`; `top-9a` |
+| routing | no violations, DRC and LVS clean | tile: 0 markers after iteration 6, and the sign-off passes routing, DRC and LVS; top: 7,637 violations, 817 DRC markers and 462 LVS shorts after two full passes (missed) | `signoff-2n`; `top-8` |
 | CI | about 20 minutes | 19.6 minutes on a clean clone (20.8 beside another run) | `ci-2`, `ci-1`, `runs/ci.rst` |
-| make signoff | within 6 hours | not yet run to its end | `signoff-1` |
+| make signoff | within 6 hours | not yet run to its end; the tile alone takes 3 h 49 min from RTL through routing | `signoff-1`, `signoff-2` |
 
 `CYCLES_PER_SAMPLE` stays at 4. Values of 5 and 6 shrink the tile to about
 39,800 and 36,700 cells, which is still far above the first estimate, while
@@ -81,6 +82,15 @@ The closure findings C1 to C11 and their states are listed in
 `signoff/pending`.
 
 Closed, each at the stage named:
+
+- The tile routes clean: 16,189 markers after iteration 0 fall to 0 by
+  iteration 6, and the sign-off passes its routing, DRC and LVS (C1 at the
+  tile; `signoff-2`, `signoff-2n`).
+- The top's tiles are clocked from the trunk's halves and align within 4 ps
+  at SS and 7.4 ps at TT at the clock stage (C15 at SS and TT; `top-10a`).
+- The top builds on the tile's clock-stage views, written by
+  `make tile-clock-views`, so that its clock stage no longer waits for the
+  routed tile (C13).
 
 - The tile's north band is spread (C2): the fullest 5 um bin falls from
   90.3% to 78.4% (`tile-8`).
@@ -98,17 +108,19 @@ Closed, each at the stage named:
 
 Open:
 
-- Detailed routing (C1, C18): the tile now routes to 1 marker, but each of
-  its first four iterations takes 34 to 57 minutes whatever is left to
-  repair, most of it where the position queue packs to 75% with its clock
-  buffers, and the markers gather there too. The top has not routed past
-  two passes.
-- The top's clock skew (C4): 70.2 ps at SS at the clock stage on the tile's
-  clock-stage views (`top-9b`), against 44 ps, with the tiles 17 to 28 ps
-  late (C15).
+- Routing time (C18): each of the tile's first four iterations takes 30 to
+  57 minutes whatever is left to repair, 34.8 hours of processor time in
+  all. The top now routes through iteration 6 too, and has not run it.
+- The tile's clock (C12, C20): its balance, set on estimated wires, gives
+  60.3 ps of skew once routed, and the worst setup path (-20.9 ps) launches
+  behind its delay buffers; one gated leaf spans 54 um and misses the clock
+  slew limit at TT.
+- The top's clock skew (C4): 70.2 ps at SS at the clock stage against 44 ps;
+  the tiles stand 12.8 to 14.2 ps late at FF (C15).
 - The top's IR drop (C5): the new grid has no sign-off run yet.
-- Timing ECOs (C6) and the top's slew misses (C7) wait for routed
-  databases.
+- Timing ECOs (C6): the tile's ECO round stops on DRT-1231 in its routing,
+  although it reroutes the nets beside every changed cell. The top's slew
+  misses (C7) wait for a routed top.
 - `make signoff` in one working session (C9).
 
 ## Using the repository
