@@ -251,3 +251,83 @@ before its change, and extraction drops the router's patches from the
 database in memory, so the router met every patch again. The round now
 times its start on the routing stage's own parasitics (commit ``e0d8021``),
 and the top's round does the same.
+
+Started a third time with both fixes, the round repaired the same 57 hold
+buffers and 6 resized cells, removed the wires of 1,557 nets on 697 changed
+and neighbouring cells, and its routing stopped 15 minutes into the first
+iteration, with 1,840 markers at 50%:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_queue.g_entry\[13\].pos_y_q\[5\]$_DFF_P_/D does not have access point
+   Error: eco.tcl, 75 DRT-1231
+
+Removing the wires of the cells within 0.5 um of each change did not keep
+the router from this stop (finding C21). No ECO round has run to its end.
+
+Sign-off of the routed tile (run signoff-2n)
+--------------------------------------------
+
+So that the clean route is judged, a copy of the clone's build folder
+(commit ``e0d8021``, every stamp unchanged up to the route) took the tile
+to its final stage, GDS and views straight from ``5_route.odb`` with
+``make tile-final tile-views TILE_ECO=``, and then ran
+``signoff run signoff/eis_tile.toml -j 4`` and
+``make tile-final-checks CHECK_PARASITICS=spef``. The final stage took
+151 s, the views about 4 minutes, the sign-off 46 minutes beside the ECO
+attempt and the top's routing.
+
+.. code-block:: text
+
+   FAIL  lvs          7 of 8 items passed, 208 s
+           fail pending/*: nothing fails under the pending row eis_tile:lvs: remove the row
+   FAIL  electrical   13 of 14 items passed, 375 s
+           fail pending/*: nothing fails under the pending row eis_tile:electrical: remove the row
+   OPEN  slack        29 of 30 items passed, 376 s
+           fail setup/func/SS: -0.020931 ns (at least 0), u_queue.issue_q[3]$_SDFFE_PN0P_/QN to u_fetch.h1_pos_x_q[13]$_DFF_P_/D; 4 of 22813 endpoints miss, by 0.04692 ns in all
+   FAIL  clocks       8 of 10 items passed, 757 s
+           fail slew/func/TT: 87.908 ps (at most 60), u_fetch.hc_row_3_q[0]$_DFF_P_/CLK; 10 of 11306 pins over
+   FAIL  routing      6 of 7 items passed, 1470 s
+           fail pending/*: nothing fails under the pending row eis_tile:routing: remove the row
+   FAIL  drc          3 of 4 items passed, 2431 s
+           fail pending/*: nothing fails under the pending row eis_tile:drc: remove the row
+   FAIL  record       15 of 17 items passed, 0 s
+           fail power_mw: 25.121, recorded as 25.68 (within 0.514)
+           fail wire_length_um: 3.4638e+05, recorded as 3.612e+05 (within 7.22e+03)
+   SIGNOFF FAIL eis_tile (not signed off): 20 passed; failed: routing, drc, lvs, clocks, electrical, record; open: slack
+
+Routing, DRC, LVS and the electrical rules fail only because their pending
+rows, written for ``tile-7``'s layout, still stood; the rows are now
+removed. The DRC check ran on 36 of the die's 144 windows, as it does, and
+left 17,825 markers in 14 rules that it does not judge. IR drop reads 0.47%
+on each rail against 1%. Equivalence passed with 4 of 34,083 compare points
+resting on 20,000 random cycles rather than a proof. The record's power and
+wire length are renewed from this layout with ``--only power,routing
+--record``. What is left are two misses, each with its pending row:
+
+- setup -20.9 ps at SS on 4 endpoints, which the ECO round would repair,
+- clock slew 87.9 ps at TT on 10 register clock pins on one 54 um leaf of
+  ``u_fetch``'s ``hc`` gate (finding C20).
+
+The slice check (3,191 bits, none outside their columns) and the
+floorplan check passed on the final database.
+
+The top in this run
+-------------------
+
+``make signoff`` at commit ``d2e6453`` starts the top only after the tile's
+views, so the top was not started in ``signoff-2``. The top's build of the
+committed flow ran beside it as ``top-10b`` (record of the top's clock
+tree), and its detailed routing started at 15:57, after the tile's routing
+and ECO attempts had left memory free.
+
+What it shows
+-------------
+
+The tile's flow takes 3 hours 49 minutes from RTL to a clean route at these
+thread counts, 3 hours 18 minutes of it in detailed routing, and its route
+passes the sign-off's routing, DRC and LVS. The ECO round is the next step
+that blocks the tile: it stopped three times, twice on faults now fixed. The
+whole run still does not fit six hours, since the two levels' detailed
+routings need 21 to 24 GB each of the machine's 47 GB and so run one after
+the other.

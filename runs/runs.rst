@@ -300,3 +300,13 @@ tile's abstract. The tile's ``tile-5`` row gives its extracted figures.
      - 0 routing markers
      - 8,143 (tile)
      - ``make_signoff.rst``
+   * - signoff-2n
+     - eis_tile of ``signoff-2`` to its final stage without an ECO round, commit ``e0d8021``
+     - ``signoff run``: SIGNOFF FAIL; routing, DRC and LVS clean; setup and clock slew at TT missed
+     - -20.9
+     - -0.05
+     - 2.6
+     - 0
+     - 0 markers, DRC clean
+     - 8,143
+     - ``make_signoff.rst``
