@@ -459,7 +459,18 @@ placement, so the spread of the clock depends on the placement it is built
 on; the own clock check was not run on this database. Hold at FF is left
 to the ECO round on the routed tile's views.
 
-Detailed routing did not run: the tile's routing and ECO round in run
-``signoff-2`` held 21 to 24 GB, and the top's routing needs about as much
-of the machine's 47 GB (run ``top-7`` was killed for lack of memory beside
-the tile's).
+Detailed routing waited until the tile's routing and ECO attempts in run
+``signoff-2`` had left memory free (each needs 21 to 24 GB of the
+machine's 47 GB; run ``top-7`` was killed for lack of memory beside the
+tile's). It started at 15:57 with the committed route stage (commit
+``46a5d1d``, through iteration 6) at 10 threads, beside the tile's sign-off,
+and was stopped at 16:57, inside iteration 0:
+
+.. code-block:: text
+
+   Completing 50% with 19429 violations.
+   Completing 70% with 24610 violations.
+   elapsed time = 00:54:46, memory = 18379.85 (MB).
+
+No iteration finished, so there is no marker report or iteration table for
+the top yet.
