@@ -698,3 +698,70 @@ The blockage moved the queue east rather than spreading it: the peak fell by
 effect on the routing time is not known, and the change was not taken into
 the flow. The queue's own density, with its 64 gated branches, goes with it
 wherever it is placed.
+
+Runs clk-1 and clk-2
+--------------------
+
+Run ``signoff-2n`` missed the clock slew limit at TT (60 ps) on 10 register
+clock pins, 87.9 ps at worst, all on the leaf net
+``clknet_2_0__leaf_u_fetch.hc_clk``. Read on ``signoff-2n``'s final database,
+that leaf's nine flops and its buffer span 53.8 by 13.5 um. The tree builder
+split the 49 sinks of ``u_fetch.hc_clk`` into four regions of at most 15
+sinks each, with no limit on a region's width, and the leaf also carries a
+dummy load (``clkload729``, an INVx8). On ``signoff-2``'s clock-stage
+database, 18 leaves span more than 40 um (half perimeter of the pins, the
+buffer included) and 226 more than 30 um. The clock stage's own estimate
+reads 51.9 ps at most at TT on the register clock pins, so the estimate
+does not show the routed miss, and the width of a leaf is the figure that
+the clock stage can judge.
+
+Both runs repeated the clock stage alone at 1 thread on ``signoff-2``'s
+placement (commit ``ff6bc35`` with the change), beside the top's routing
+and the tile's ECO trial.
+
+- ``clk-1``: ``repair_clock_nets -max_wire_length 25`` right after the
+  tree. It buffered 67 nets with 116 buffers, trunk nets among them, and the
+  mean insertion delay rose to 372.0 ps at SS with 92.4 ps of skew against
+  302.9 and 39.8 ps. The run was stopped after the tree's report and the
+  change was dropped.
+- ``clk-2``: each leaf wider than 40 um is split between its buffer and a
+  copy of that buffer fed from the same net, which takes the sinks beyond
+  the sinks' median along the leaf's longer side and stands at their
+  centre (``split_wide_leaves`` in ``flow/common/clock_balance.tcl``). Each
+  half stays one buffer deep. Three rounds split 18, 3 and 1 leaves.
+
+.. list-table:: Clock stage on ``signoff-2``'s placement
+   :header-rows: 1
+
+   * - figure
+     - signoff-2
+     - clk-1 (tree only)
+     - clk-2
+   * - mean insertion at SS (ps)
+     - 302.9
+     - 372.0
+     - 303.0
+   * - skew at SS / FF (ps)
+     - 39.8 / 26.8
+     - 92.4 / 56.8
+     - 40.2 / 26.8
+   * - setup WNS after the clock stage (ps)
+     - +9.7
+     - not run
+     - +9.7
+   * - hold WNS after the clock stage, FF (ps)
+     - +7.2
+     - not run
+     - +7.4
+   * - leaves wider than 40 um / 30 um
+     - 18 / 226
+     - not read
+     - 0 / 210
+   * - widest leaf (um)
+     - 67.8
+     - not read
+     - 39.8
+
+The split went into the clock stage. Whether it clears the routed slew at
+TT is not known until the tile is routed again and signed off; no detailed
+route has run on ``clk-2``.

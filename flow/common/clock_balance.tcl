@@ -269,3 +269,100 @@ proc delay_groups {root target {tolerance 10.0}} {
   estimate_parasitics -placement
   return $added
 }
+
+# Split every clock leaf net whose pins span more than span_um (the half
+# perimeter of their box, driver included). A copy of the leaf's buffer,
+# fed from the same net as the buffer, takes the sinks on the far side of
+# the sinks' median along the box's longer side, and stands at their
+# centre. Both halves stay one buffer deep, so no sink arrives a stage
+# later. In run signoff-2n the leaf clknet_2_0__leaf_u_fetch.hc_clk, 54 um
+# wide with 9 flops, gave 87.9 ps of clock slew at TT against 60 ps once
+# routed. A leaf is a net driven by a buffer whose loads are clock pins
+# and the tree builder's dummy loads, which stay on the buffer. The new cells are placed but not legalized. Returns the number of
+# leaves split.
+proc split_wide_leaves {span_um prefix} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $span_um]
+  set leaves {}
+  foreach net [$block getNets] {
+    set driver ""
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        lappend sinks $iterm
+      } elseif {[string match clkload* [[$iterm getInst] getName]]} {
+        # a dummy load of the tree builder's, which stays with the buffer
+      } else {
+        set leaf 0
+      }
+    }
+    if {!$leaf || $driver eq "" || [llength $sinks] < 2 || [llength [$net getBTerms]]} continue
+    if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [concat [list $driver] $sinks] {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$dx + $dy > $limit} {
+      lappend leaves [list $net $driver $sinks [expr {$dx >= $dy ? 0 : 1}]]
+    }
+  }
+  set count 0
+  foreach leaf $leaves {
+    lassign $leaf net driver sinks axis
+    set buffer [$driver getInst]
+    set master [$buffer getMaster]
+    set input ""
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq "" || $input eq "NULL"} continue
+    # Order the sinks along the axis, and give the far half to the copy
+    set placed {}
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      lappend placed [list [lindex [list $x $y] $axis] $x $y $iterm]
+    }
+    set placed [lsort -integer -index 0 $placed]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set driver_at [lindex [list $driver_x $driver_y] $axis]
+    set half [expr {[llength $placed] / 2}]
+    set low [lrange $placed 0 [expr {$half - 1}]]
+    set high [lrange $placed $half end]
+    set median [lindex $placed $half 0]
+    set far [expr {$driver_at < $median ? $high : $low}]
+    set name ${prefix}_$count
+    set copy [odb::dbInst_create $block $master $name]
+    set copy_net [odb::dbNet_create $block ${name}_net]
+    $copy_net setSigType CLOCK
+    set sum_x 0
+    set sum_y 0
+    foreach item $far {
+      lassign $item key x y iterm
+      $iterm disconnect
+      $iterm connect $copy_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    foreach iterm [$copy getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $input
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $copy_net
+      }
+    }
+    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $copy setPlacementStatus PLACED
+    incr count
+  }
+  return $count
+}

@@ -21,6 +21,20 @@ unset_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -root_buf BUFx12_ASAP7_75t_SL -buf_list BUFx12_ASAP7_75t_SL
+
+# Split the leaves wider than 40 um between their buffer and a copy of it
+# (split_wide_leaves). A clock stage with repair_clock_nets at a 25 um
+# wire limit instead buffered 67 nets of the tree itself, and the
+# insertion delay rose from 302.9 to 372.0 ps at SS with 92.4 ps of skew
+# (run clk-1).
+# A half can still be wider than that, so the split repeats.
+set split {}
+for {set round 0} {$round < 4} {incr round} {
+  set count [split_wide_leaves 40.0 leaf_copy_$round]
+  if {$count == 0} break
+  lappend split $count
+}
+puts "clock leaves split in rounds: $split"
 global_connect
 detailed_placement
 
