@@ -382,10 +382,15 @@ scripts against the records.
        gate drives 9 flops from x = 24.5 to 78.2 um, 54 um of wire, from one
        buffer at x = 43.6 um.
      - moderate
-     - Open. The top's clock stage splits leaves that reach registers over
-       50 um away; the tile's does not, and these flops lie within 35 um of
-       their buffer, so the tile needs a shorter reach. Not yet tried.
-     - run ``signoff-2n``
+     - Open. The tile's clock stage now splits every leaf wider than 40 um
+       (half perimeter) between its buffer and a copy of that buffer fed from
+       the same net, so that no sink is a stage deeper. At the clock stage on
+       ``signoff-2``'s placement the widest leaf fell from 67.8 to 39.8 um
+       with insertion delay and skew unchanged (``clk-2``); a wire-length
+       repair of the clock nets at 25 um instead added 69 ps of insertion
+       delay and was dropped (``clk-1``). No routed tile has the split yet,
+       so the slew at TT is not known.
+     - runs ``signoff-2n``, ``clk-1``, ``clk-2``
    * - C21
      - The tile's ECO round stopped on DRT-1231 (``u_queue.g_entry[13]
        .pos_y_q[5]/D`` without an access point) in its first routing

@@ -513,3 +513,53 @@ reset path into ``u_tile_3``'s ``rst_q`` now meets, and the worst setup
 path across the tiles' boundary is an exit lockup latch at 0.0 ps, time
 that it borrows. ``make sim-scan`` on the final netlists of ``tile-7`` and
 ``top-8`` passes.
+
+Run top-10c
+-----------
+
+Run ``top-10c`` is the detailed routing of ``top-10b``'s global route, on
+the same clone brought to commit ``ff6bc35`` (only the routing stage's
+inputs changed), with ``make top-route`` at 10 threads from 17:21 on
+2026-12-26, beside the tile's ECO trials at 4 threads. Iteration 0 ended
+after 89.4 minutes and 13.9 hours of processor time, at a peak of 22.8 GB:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 36972.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    818      0    701      0     73      0     19      0
+   EOL                  0   1291      0    554      0    387      0     57      0     14      0      3
+   Metal Spacing       48    960      0   2010      0   1453      0    493      0    111      0      5
+   Recheck             10   3611      0   2392      0   1070      0    289      0     27      0      2
+   Short                0   3029    145   4701     35   1157     85    378      7    150      4      3
+   eolKeepOut           0   6848      0   1449      0   1904      0    274      0     60      0      9
+
+The run was stopped at the start of iteration 1, so that the tile's ECO
+round could have the machine's memory (the two together had left 6.9 GB
+free). The router writes its first marker report after iteration 1, so
+the markers' places are not known. Against ``top-8``'s 34,935 after its
+first pass, the pins placed by script (C3) and the clock from the
+floorplan (C4) did not lower the count.
+
+The top's global route derates every layer by 0.15, where the tile's takes
+0.6 on M2, 0.5 on M3 and 0.3 on M4. On ``top-10b``'s global route M2 to M4
+carry 313,000, 417,000 and 381,000 units of demand, M5 190,000 and M7
+19,000 (1.9% of its capacity), and 89% of the markers after iteration 0 lie
+on M2 to M4 metal (32,952). The cell density of the spine and the west column is at most
+75.6% in a 10 um bin, and mostly 20 to 60%, so the count does not come
+from packed cells as in the tile. At 14 hours of processor time for the
+first of seven iterations, the top's routing as built would not fit in a
+six-hour ``make signoff`` beside the tile's 34.8 hours (C9, C18).
+
+Run ``topgr-1`` repeated ``top-10b``'s global route with repair at 1 thread
+from its clock-stage database, with the tile's layer adjustments (0.6 on
+M2, 0.5 on M3, 0.3 on M4, 0.15 on M5 to M7) in place of 0.15 on every
+layer. The derated capacity of M2 fell from 1,246,576 to 534,965 units and
+that of M3 from 1,514,618 to 924,467, where the top's demand on the two had
+been 312,979 and 416,737. The router did not remove its overflow: after
+eight rounds of ten congestion iterations in 51 minutes, each ending with a
+clock net's non-default rule taken off (``clock_root_net`` first), the run
+was stopped before its first report. The spine cannot take the top's M2
+and M3 wiring with the room that the tile leaves for pin access, so the
+top's markers are to be cut at their cause, the demand on M2 and M3, and
+not by the derating alone; that cause is not yet found.

@@ -1,22 +1,52 @@
 # ECO procedures shared by the tile and the top
 
-# Release to the legalizer every locked cell that the repair resized. A
-# resized cell keeps its place and can grow over a neighbour, and the
-# legalizer leaves a locked cell where it is: in run signoff-2 an upsized
-# flop overlapped its neighbour and the placement check stopped the tile's
-# ECO round. "before" maps each cell's name to a list whose first element
-# is its master before the change. Returns the number released.
+# Release to the legalizer every locked cell that the repair resized to
+# another width. A resized cell keeps its place and can grow over a
+# neighbour, and the legalizer leaves a locked cell where it is: in run
+# signoff-2 an upsized flop overlapped its neighbour and the placement check
+# stopped the tile's ECO round. A swap to another threshold voltage keeps
+# the footprint and the pins' shapes, so such a cell stays locked and keeps
+# its wires. "before" maps each cell's name to a list whose first element is
+# its master before the change. Returns the names of the cells released.
 proc release_resized_cells {before} {
-  set released 0
+  set db [ord::get_db]
+  set released {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "LOCKED" || ![dict exists $before $name]} continue
-    if {[[$inst getMaster] getName] ne [lindex [dict get $before $name] 0]} {
+    set old [$db findMaster [lindex [dict get $before $name] 0]]
+    if {[[$inst getMaster] getWidth] != [$old getWidth]} {
       $inst setPlacementStatus PLACED
-      incr released
+      lappend released $name
     }
   }
   return $released
+}
+
+# Cells that are new since "before" (see release_resized_cells), or were
+# released to the legalizer: the cells that the legalizer places
+proc placed_by_eco {before released} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || $name in $released} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+# Keep the given cells one site or more from every other cell while they
+# are legalized, so that no cell of the routed database gets a new
+# neighbour in its row. The router chooses the access points of abutting
+# cells together, so a new neighbour could move the access points under
+# wires already routed. A padding of 0 sites undoes this after
+# legalization. Returns the number of cells.
+proc pad_cells {cells sites} {
+  foreach inst $cells {
+    dpl::set_padding_inst $inst $sites $sites
+  }
+  return [llength $cells]
 }
 
 # Set the cells named in a list PLACED again, where they still exist
@@ -30,42 +60,83 @@ proc unlock_named_cells {names} {
   }
 }
 
-# Remove the wires of every signal net on the changed cells and on the
-# cells within reach of them (both in um). A new cell can take the last
-# access point of a neighbour's pin from that pin's old wire, and the
-# router then stops with DRT-1231 on a net that the change never touched.
-# Returns the number of cells, nets and wires so treated.
-proc remove_wires_near {changed reach_um {bin_um 5.0}} {
-  set block [ord::get_db_block]
-  set reach [ord::microns_to_dbu $reach_um]
-  set bin [ord::microns_to_dbu $bin_um]
-  set bins {}
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    dict lappend bins [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] $inst
+# Note each cell's master, place and orientation, and lock every placed
+# cell, so that only the cells that the change adds or resizes move.
+# Returns the notes, a dict by cell name, and the names of the cells locked.
+proc lock_placed_cells {} {
+  set before {}
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held [$inst getName]
+    }
   }
-  set near {}
-  foreach inst $changed {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $reach}]
-    set y0 [expr {[$box yMin] - $reach}]
-    set x1 [expr {[$box xMax] + $reach}]
-    set y1 [expr {[$box yMax] + $reach}]
-    dict set near [$inst getName] $inst
-    for {set column [expr {$x0 / $bin - 1}]} {$column <= $x1 / $bin} {incr column} {
-      for {set row [expr {$y0 / $bin - 1}]} {$row <= $y1 / $bin} {incr row} {
-        if {![dict exists $bins $column,$row]} continue
-        foreach other [dict get $bins $column,$row] {
-          set other_box [$other getBBox]
-          if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1} continue
-          if {[$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
-          dict set near [$other getName] $other
-        }
+  return [list $before $held]
+}
+
+# Legalize the change: the new cells and those resized to another width
+# move, one site or more apart from every other cell, and the rest stay.
+# The arguments after "held" go to detailed_placement.
+proc legalize_change {before held args} {
+  set released [release_resized_cells $before]
+  set placed [placed_by_eco $before $released]
+  pad_cells $placed 1
+  detailed_placement {*}$args
+  pad_cells $placed 0
+  unlock_named_cells $held
+  puts "eco: [llength $placed] cells legalized one site apart from the rest, [llength $released] of them resized"
+}
+
+# Cells that are new since "before" (see lock_placed_cells), or stand
+# elsewhere, or have another width. A swap of threshold voltage is left
+# out: it keeps the footprint and the pins, and the wires stay valid.
+proc moved_cells {before} {
+  set db [ord::get_db]
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      lappend cells $inst
+      continue
+    }
+    lassign [dict get $before $name] master x y orient
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]
+        || [[$inst getMaster] getWidth] != [[$db findMaster $master] getWidth]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+# Cells of the start that the change connected to a new net, such as the
+# flop whose D pin a new hold buffer drives. In run eco-1 the router found
+# no access point on such a pin (u_queue.g_entry[13].pos_y_q[5]/D) while
+# the flop's other wires stayed, as in run signoff-2; so each such cell's
+# nets are routed again as a whole. "nets" lists the nets' names before
+# the change. The cells given in "changed" and macros are left out.
+proc cells_on_new_nets {nets changed} {
+  set old [dict create {*}[concat {*}[lmap name $nets {list $name 1}]]]
+  set skip [dict create {*}[concat {*}[lmap inst $changed {list [$inst getName] 1}]]]
+  set cells {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[dict exists $old [$net getName]]} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![dict exists $skip [$inst getName]] && ![[$inst getMaster] isBlock]} {
+        dict set cells [$inst getName] $inst
       }
     }
   }
+  return [dict values $cells]
+}
+
+# Remove the wires of every signal net on the given cells, for the router
+# to route them again. Returns the number of nets and of wires removed.
+proc remove_wires_of {cells} {
   set touched {}
-  dict for {name inst} $near {
+  foreach inst $cells {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -81,5 +152,31 @@ proc remove_wires_near {changed reach_um {bin_um 5.0}} {
       incr removed
     }
   }
-  return [list [dict size $near] [dict size $touched] $removed]
+  return [list [dict size $touched] $removed]
+}
+
+# Route the change in detail. The router can stop with DRT-1231 (a pin
+# without an access point) on a net that the change never touched, as in
+# run signoff-2. The kit's notes give the remedy: remove the wires of that
+# pin's nets as well and route again. Each new call starts again from the
+# router's first pass. The arguments after "tries" go to detailed_route.
+proc route_change {tries args} {
+  set block [ord::get_db_block]
+  for {set try 1} {1} {incr try} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$args} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {$try >= $tries || ![regexp -line {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $log -> name]} {
+      error $message
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "DRT-1231 names the cell $name, which the database does not hold"
+    }
+    lassign [remove_wires_of [list $inst]] nets removed
+    puts "eco: DRT-1231 at $name, $removed wires of its $nets nets removed, routing again (attempt [expr {$try + 1}] of $tries)"
+  }
 }

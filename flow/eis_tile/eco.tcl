@@ -29,50 +29,32 @@ if {![file exists $start_spef]} {
 read_spef $start_spef
 report_stage eco_start
 
-# Lock every cell of the start, so that only new and resized cells move,
-# and note where each one stands
+# Lock every cell of the start, so that only new and resized cells move
 set block [ord::get_db_block]
-set held {}
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held [$inst getName]
-  }
-}
+lassign [lock_placed_cells] before held
+set nets_before [lmap net [$block getNets] {$net getName}]
 
 # Apply the change and legalize it
 global_route -start_incremental
 source $change
 global_connect
-puts "eco: [release_resized_cells $before] resized cells released to the legalizer"
-detailed_placement
-unlock_named_cells $held
+legalize_change $before $held
 check_placement -verbose
 
-# Drop the wires of every net on a new, resized or moved cell, and on the
-# cells beside it. A new cell can take the last access point of a
-# neighbour's pin from that pin's old wire, and the router then stops with
-# DRT-1231 on a net that the change never touched.
-set changed {}
-foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  lappend changed $inst
-}
-lassign [remove_wires_near $changed 0.5] near nets removed
-puts "eco: [llength $changed] new, resized or moved cells, $near with their neighbours"
-puts "eco: $nets nets on these cells, $removed wires removed for rerouting"
+# Drop the wires of every net on a new, moved or resized cell, and on each
+# cell that the change connected to a new net
+set changed [moved_cells $before]
+set joined [cells_on_new_nets $nets_before $changed]
+lassign [remove_wires_of [concat $changed $joined]] nets removed
+puts "eco: [llength $changed] new, moved or resized cells and [llength $joined] cells on their new nets, $nets nets on them, $removed wires removed for rerouting"
 
-# Route the nets whose pins changed or moved, on fresh guides. Each
-# iteration costs about as much as a full pass (see the routing stage), so
-# the round ends after iteration 3: iteration 0 routes the dropped nets and
-# three repair iterations follow. No ECO round has yet run to its end in
-# the make flow, so this end is not yet set from a record.
+# Route the nets whose pins changed or moved, on fresh guides. The router
+# leaves routed nets alone in iterations 0 to 2 and works around the markers
+# from iteration 3 on; the round ends after iteration 4 and reports the
+# markers after each. No ECO round has yet run to its end in the make flow,
+# so this end is not yet set from a record.
 global_route -end_incremental -congestion_report_file $reports_dir/5_eco.congestion.rpt
-detailed_route -output_drc $reports_dir/5_eco.drc.rpt -verbose 1 -droute_end_iter 4
+route_change 3 -output_drc $reports_dir/5_eco.drc.rpt -drc_report_iter_step 1 -verbose 1 -droute_end_iter 4
 set violations 0
 if {[file exists $reports_dir/5_eco.drc.rpt]} {
   set file [open $reports_dir/5_eco.drc.rpt]

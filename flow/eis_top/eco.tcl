@@ -56,17 +56,9 @@ if {$markers} {
   set repaired 1
   set block [ord::get_db_block]
 
-  # Note each cell's master and place, and lock every placed cell, so that
-  # only new and resized cells move
-  set before {}
-  set held {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held [$inst getName]
-    }
-  }
+  # Lock every placed cell, so that only new and resized cells move
+  lassign [lock_placed_cells] before held
+  set nets_before [lmap net [$block getNets] {$net getName}]
 
   # Repair on the extracted parasitics. Repair legalizes by itself and can
   # stop with DPL-0036 on a buffer that it put over a tile, so its changes
@@ -81,26 +73,18 @@ if {$markers} {
       error $message
     }
   }
-  puts "ECO: [release_resized_cells $before] resized cells released to the legalizer"
-  detailed_placement -max_displacement {3000 600}
-  unlock_named_cells $held
+  legalize_change $before $held -max_displacement {3000 600}
   global_connect
   check_placement -verbose
 
-  # Rip up the wires of every net on a new, resized or moved cell and on
-  # the cells beside it, then route them again
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      continue
-    }
-    lappend changed $inst
-  }
-  lassign [remove_wires_near $changed 0.5] near nets removed
-  puts "ECO: [llength $changed] new, resized or moved cells, $near with their neighbours, $nets nets, $removed wires removed for rerouting"
+  # Rip up the wires of every net on a new, moved or resized cell and on
+  # each cell that the change connected to a new net, then route them again
+  set changed [moved_cells $before]
+  set joined [cells_on_new_nets $nets_before $changed]
+  lassign [remove_wires_of [concat $changed $joined]] nets removed
+  puts "ECO: [llength $changed] new, moved or resized cells and [llength $joined] cells on their new nets, $nets nets on them, $removed wires removed for rerouting"
   global_route -end_incremental -congestion_report_file $reports_dir/5_eco_congestion.rpt
-  detailed_route -output_drc $reports_dir/5_eco_drc.rpt -droute_end_iter 20 -verbose 1
+  route_change 3 -output_drc $reports_dir/5_eco_drc.rpt -droute_end_iter 20 -verbose 1
   if {![design_is_routed]} {
     error "some nets are not routed after the ECO"
   }
