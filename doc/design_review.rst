@@ -217,12 +217,16 @@ it. The state says whether it is fixed, and by which run.
      - No timing ECO had run at either level.
      - moderate
      - The tile's ECO round (slew with a 10% margin, setup, hold) is the
-       default, and it reroutes the nets beside every changed cell too. Its
-       first runs, in ``signoff-2``, found two faults, both fixed at both
+       default. Its first runs, in ``signoff-2``, found two faults, both fixed at both
        levels: a resized cell stayed locked and overlapped its neighbour,
        and extracting the routed database before the change dropped the
-       router's patches. No ECO round has run to its end. Open.
-     - run ``signoff-2``
+       router's patches. The round now reroutes only the nets of new,
+       moved or widened cells and of the cells on their new nets, keeps new
+       cells one site from the rest, and routes again after DRT-1231 (C21).
+       Its repair takes the tile's setup from -20.9 to +6.1 ps and hold to
+       +8.0 ps on the estimate (``eco-1``, ``eco-2``). No ECO round has run
+       to its end. Open.
+     - runs ``signoff-2``, ``eco-1``, ``eco-2``
    * - C7
      - 181 top pins miss the slew limit, led by the SE pins of clock gates
        outside the scan-enable tree, and 26 tile pins by up to 28 ps.
@@ -363,8 +367,18 @@ scripts against the records.
      - Open. Per-instance padding of the queue's cells did not reach the
        global placer (the placement came out identical). A partial
        placement blockage of 50% over the area moved the queue east rather
-       than spreading it, and was not taken into the flow.
-     - runs ``signoff-1``, ``tile-9q``, ``tile-9b``
+       than spreading it, and was not taken into the flow. At the top,
+       iteration 0 of ``top-10c`` left 36,972 violations after 89 minutes
+       and 13.9 hours of processor time, 89% of them on M2 to M4, with the
+       spine's cells at most 75.6% dense: the tile's abstract blocks M1 to
+       M6, so the top's own wiring below M7 has only the spine, the west
+       column and the channels, and its global route derates every layer by
+       only 0.15. The tile's derating (0.6, 0.5 and 0.3 on M2 to M4) left
+       the top's global route with overflow it did not remove
+       (``topgr-1``), so the top's demand on M2 and M3 has to fall at its
+       cause.
+     - runs ``signoff-1``, ``tile-9q``, ``tile-9b``, ``top-10c``,
+       ``topgr-1``
    * - C19
      - Synthesis merged the top's four column reset registers into one flop,
        which drove all eight tiles' ``rst_n`` across the die. The path into

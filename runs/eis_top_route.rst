@@ -547,7 +547,10 @@ carry 313,000, 417,000 and 381,000 units of demand, M5 190,000 and M7
 19,000 (1.9% of its capacity), and 89% of the markers after iteration 0 lie
 on M2 to M4 metal (32,952). The cell density of the spine and the west column is at most
 75.6% in a 10 um bin, and mostly 20 to 60%, so the count does not come
-from packed cells as in the tile. At 14 hours of processor time for the
+from packed cells as in the tile. The tile's abstract blocks M1 to M6 over
+the whole tile and has its signal pins on M5, so below M7 the top's own
+wiring has only the spine, the west column and the 6 um channels, and M7
+runs north to south, across the spine's east-west traffic. At 14 hours of processor time for the
 first of seven iterations, the top's routing as built would not fit in a
 six-hour ``make signoff`` beside the tile's 34.8 hours (C9, C18).
 

@@ -331,3 +331,54 @@ that blocks the tile: it stopped three times, twice on faults now fixed. The
 whole run still does not fit six hours, since the two levels' detailed
 routings need 21 to 24 GB each of the machine's 47 GB and so run one after
 the other.
+
+ECO round trials (runs eco-1 and eco-2)
+---------------------------------------
+
+Both runs took the ECO round of the working tree on ``signoff-2``'s routed
+tile and its parasitics (``5_route.odb``, ``5_route.spef``), by the recipe's
+own command with the build folder elsewhere, beside the top's routing
+``top-10c``. The round's repair gave the same result in both: 1 slew buffer
+and 1 resized cell, then setup from -20.9 to +6.1 ps on the estimate with 6
+resized cells (5 of them swaps of threshold voltage), and 57 hold buffers
+that take hold at FF from +2.0 to +8.0 ps.
+
+The round now legalizes its new and widened cells one site apart from
+every other cell, leaves cells that only change threshold voltage in place
+with their wires, and removes the wires of the nets on new, moved or
+widened cells (``eco-1``: 60 cells, 126 nets, 68 wires). A check of the
+stop in ``signoff-2``, repeating that round's legalization, found no new or
+resized cell in the row of ``u_queue.g_entry[13].pos_y_q[5]``: the flop was
+not beside the change. Its D pin is one of 64 loads of ``enq_pos_y[5]``,
+whose wire the round removes because a hold buffer now drives another of
+its loads.
+
+- ``eco-1`` (4 threads, from 17:23): pin access took 15 minutes, and the
+  first iteration printed the same DRT-1231 on the same pin between 50 and
+  60%. The run was stopped at 70% of that iteration at 18:52, to leave
+  memory to ``top-10c`` (the two had left 6.9 GB free).
+- ``eco-2`` (14 threads, from 18:59): the round also removes the wires of
+  each cell that the change connected to a new net (58 cells; 258 nets, 200
+  wires), and on DRT-1231 it removes the named cell's wires and routes
+  again, up to three tries. The first try stopped on the same pin. The
+  second passed it; its iterations 0 and 1 left 3,797 and 2,933 markers
+  (33.5 and 27.1 minutes, 7.1 and 5.7 hours of processor time, 24.9 GB at
+  peak), and iteration 2 stopped on DRT-1231 at another pin,
+  ``u_admit.g_entry[20].pos_x_q[7]/D``. The third try started at 20:46.
+
+The markers after iteration 1 of the second try
+(``5_eco.drc.rpt-1.rpt``) are 2,045 spacing markers on M1 and M2 between
+``VDD`` or ``VSS`` and clock nets that the round did not touch, such as
+``clknet_0_u_align.align_clk``, all over the tile, and 888 others. The 487
+nets that carry the tree's non-default rules (``CTS_NDR_*``) are these
+clock nets; the same wires stood in ``signoff-2``'s route with 0 markers,
+and that route passes the sign-off's DRC. The wider spacing of the rules,
+applied to wires read back from the database, is a possible cause; it has
+not been tested. The count in iteration 1 stayed at
+915 on M1, since the router leaves routed nets alone up to iteration 2.
+
+In this router's source, a pin's access points are kept only where they
+fall inside the routing box of the worker that routes its net, and
+DRT-1231 is raised when none do. Iterations 0, 1 and 2 shift the workers'
+boxes, and the second stop came in iteration 2, on a pin that no try had
+named before; whether its net was one that the round removed was not read.

@@ -310,3 +310,63 @@ tile's abstract. The tile's ``tile-5`` row gives its extracted figures.
      - 0 markers, DRC clean
      - 8,143
      - ``make_signoff.rst``
+   * - top-10c
+     - eis_top, detailed routing of ``top-10b``, commit ``ff6bc35``
+     - iteration 0 of detailed routing (36,972 violations); stopped
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0
+     - not judged
+     - not recorded
+     - ``eis_top_route.rst``
+   * - topgr-1
+     - eis_top, ``top-10b``'s global route with the tile's layer adjustments
+     - global route; stopped with overflow after 51 minutes
+     - not reached
+     - not reached
+     - not reached
+     - not removed
+     - not routed
+     - not recorded
+     - ``eis_top_route.rst``
+   * - clk-1
+     - eis_tile clock stage on ``signoff-2``'s placement, ``repair_clock_nets`` at 25 um
+     - clock tree; stopped after the tree's report
+     - -52.7 (before repair)
+     - -2.86
+     - -55.9 (before repair)
+     - not routed
+     - not routed
+     - 8,054
+     - ``eis_tile_route.rst``
+   * - clk-2
+     - eis_tile clock stage on ``signoff-2``'s placement, leaves over 40 um split
+     - clock stage with repair
+     - 9.7
+     - 0.00
+     - 7.4
+     - not routed
+     - not routed
+     - 8,132
+     - ``eis_tile_route.rst``
+   * - eco-1
+     - eis_tile ECO round on ``signoff-2``'s route, 4 threads
+     - ECO routing, iteration 0; stopped
+     - +6.1 (estimate after repair)
+     - 0.00
+     - 8.0 (estimate after repair)
+     - 0
+     - not judged
+     - not recorded
+     - ``make_signoff.rst``
+   * - eco-2
+     - eis_tile ECO round on ``signoff-2``'s route, 14 threads, with DRT-1231 retries
+     - see the record
+     - +6.1 (estimate after repair)
+     - 0.00
+     - 8.0 (estimate after repair)
+     - 0
+     - see the record
+     - not recorded
+     - ``make_signoff.rst``

@@ -34,7 +34,9 @@ The design is **not signed off**, and release 1.0 has not been made. Only
   from 16,189 to 0 markers in 3 hours 18 minutes. Its ECO round then
   stopped, first on a resized cell that stayed locked, then on the patches
   that extraction dropped, then on DRT-1231 in its routing. The first two
-  faults are fixed; the third is open.
+  faults are fixed. The round now reroutes fewer nets and routes again after
+  DRT-1231; in its trial `eco-2` the retry passed the first stop and the
+  router then stopped on another pin, so the third fault is still open.
 - Later runs changed the flow at both levels and were judged at the stage
   that shows each change (placement, clock tree or global route). Their
   figures stand in the table below with their runs. Of the top's, none has
@@ -58,7 +60,7 @@ a failing test. The top's outline at freeze is 492.156 x 327.780 um
 | top outline | about 3:2 | 492.156 x 327.780 um, 1.50 | `make check-outline` on `top-3` |
 | channels between tiles | at most 12 um | 6.000 um | `make check-channels` |
 | SLVT share | at most 32% of cells | tile 1.34%, top 0%, engine 1.18% (before routing) | `make check-slvt`, `runs/own_checks.rst` |
-| tile clock tree | 300 ps mean insertion, 44 ps skew | routed and extracted: 278.9 ps mean, 60.3 ps skew at SS (skew missed), where the clock stage estimated 302.9 ps and 39.8 ps; the sign-off reads clock slew of 87.9 ps at TT on 10 pins against 60 ps | tile stage reports and `signoff run` of `signoff-2n` |
+| tile clock tree | 300 ps mean insertion, 44 ps skew | routed and extracted: 278.9 ps mean, 60.3 ps skew at SS (skew missed), where the clock stage estimated 302.9 ps and 39.8 ps; the sign-off reads clock slew of 87.9 ps at TT on 10 pins against 60 ps, on a 54 um leaf; the clock stage now splits leaves over 40 um (widest 39.8 um, 303.0 ps and 40.2 ps estimated; not yet routed) | tile stage reports and `signoff run` of `signoff-2n`; `clk-2` |
 | top clock tree | 500 ps mean insertion, 44 ps skew at the flops | routed and extracted: 558.7 ps mean and 162.7 ps skew at SS (missed); the tree built from the floorplan, with the tiles fed from the trunk's halves, reads 502.8 ps and 70.2 ps at its clock stage on the tile's clock-stage views, the tiles within 4 ps at SS and 12.8 to 14.2 ps late at FF (estimated; skew, insertion and FF alignment missed) | `make check-clocks` on `top-8`; `top-10a` |
 | cache read, uncontended | at most 7 cycles | 7 cycles, every one of 4,541 reads | `make check-latency`, `runs/simulations.rst` |
 | through-bus latency | exactly 2 cycles | 2 cycles, 3,367 words | `make check-latency` |
@@ -67,7 +69,7 @@ a failing test. The top's outline at freeze is 492.156 x 327.780 um
 | static IR drop | 3% per rail (1% tile, 2% top) | tile 0.47% on each rail; top 3.58% on VDD and 4.13% on VSS with the supply model of the integration notes (missed); the wider grid now in the flow halves the worst drop on a like-for-like analysis at placement, not yet with the sign-off | `signoff run` on `signoff-2n`, `--only ir` on `top-8`; `top-9a` |
 | routing | no violations, DRC and LVS clean | tile: 0 markers after iteration 6, and the sign-off passes routing, DRC and LVS; top: 7,637 violations, 817 DRC markers and 462 LVS shorts after two full passes (missed) | `signoff-2n`; `top-8` |
 | CI | about 20 minutes | 19.6 minutes on a clean clone (20.8 beside another run) | `ci-2`, `ci-1`, `runs/ci.rst` |
-| make signoff | within 6 hours | not yet run to its end; the tile alone takes 3 h 49 min from RTL through routing | `signoff-1`, `signoff-2` |
+| make signoff | within 6 hours | not yet run to its end; the tile alone takes 3 h 49 min from RTL through routing, and the top's first routing iteration 89 min and 13.9 h of processor time | `signoff-1`, `signoff-2`; `top-10c` |
 
 `CYCLES_PER_SAMPLE` stays at 4. Values of 5 and 6 shrink the tile to about
 39,800 and 36,700 cells, which is still far above the first estimate, while
@@ -110,17 +112,23 @@ Open:
 
 - Routing time (C18): each of the tile's first four iterations takes 30 to
   57 minutes whatever is left to repair, 34.8 hours of processor time in
-  all. The top now routes through iteration 6 too, and has not run it.
+  all. The top's iteration 0 leaves 36,972 violations, 89% of them on M2 to
+  M4, after 89 minutes (`top-10c`); the tile's derating of those layers
+  overflows the top's global route (`topgr-1`). The top routes through
+  iteration 6 and has not run that far.
 - The tile's clock (C12, C20): its balance, set on estimated wires, gives
   60.3 ps of skew once routed, and the worst setup path (-20.9 ps) launches
   behind its delay buffers; one gated leaf spans 54 um and misses the clock
-  slew limit at TT.
+  slew limit at TT. The clock stage now splits wide leaves (`clk-2`); no
+  routed tile has the split yet.
 - The top's clock skew (C4): 70.2 ps at SS at the clock stage against 44 ps;
   the tiles stand 12.8 to 14.2 ps late at FF (C15).
 - The top's IR drop (C5): the new grid has no sign-off run yet.
-- Timing ECOs (C6): the tile's ECO round stops on DRT-1231 in its routing,
-  although it reroutes the nets beside every changed cell. The top's slew
-  misses (C7) wait for a routed top.
+- Timing ECOs (C6, C21): the tile's ECO repair meets setup and hold on the
+  estimate, but its routing stops on DRT-1231 (a pin with no access point
+  inside the router's worker box): after a retry passed the first stop, in
+  iteration 0, it stopped on another pin in iteration 2 (`eco-2`). The top's slew misses (C7) wait for a
+  routed top.
 - `make signoff` in one working session (C9).
 
 ## Using the repository
