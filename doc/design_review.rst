@@ -257,9 +257,16 @@ it. The state says whether it is fixed, and by which run.
        views from its ECO round on. The two detailed routings still run one
        after the other, since each needs 21 to 23 GB of the machine's 47
        GB, and the tile's alone took 6.1 hours of processor time in its
-       iteration 0 in run ``signoff-2``. Unless routing gets cheaper at
-       both levels (C18), the whole run does not fit six hours. Open.
-     - runs ``signoff-1``, ``signoff-2``
+       iteration 0 in run ``signoff-2``. The top's iteration 0 took 13.9
+       hours (``top-10c``), 2.3 times the tile's, on 1.08 million um of
+       global route against the tile's 0.35 million: at the tile's rate of
+       34.8 hours over seven iterations, the top's routing alone would take
+       some 80 to 110 hours of processor time, five to seven hours on the
+       machine's 15 cores. As the floorplan stands, with the top's wiring
+       confined below M7 to the 54,843 um2 outside the tiles, the whole run
+       cannot fit six hours unless routing gets cheaper at both levels
+       (C18). Open.
+     - runs ``signoff-1``, ``signoff-2``, ``top-10c``
    * - C10
      - CI took 49 to 61 minutes, its steps one after another.
      - minor
@@ -411,6 +418,13 @@ scripts against the records.
        iteration, after removing the wires of 1,557 nets on 697 changed and
        neighbouring cells within 0.5 um.
      - serious
-     - Open. No ECO round has finished at either level, so the tile's setup
-       miss (-20.9 ps) stands.
-     - run ``signoff-2``
+     - Open. The same stop on the same pin came with only the 126 nets of
+       the 60 changed cells rerouted and new cells kept one site from the
+       rest (``eco-1``), and the flop has no changed cell in its row. In
+       this router's source the stop comes when none of a pin's access
+       points lies inside the routing box of the worker that routes its
+       net. Routing again after removing the named flop's wires passed it,
+       and iteration 2 then stopped on another pin (``eco-2``). The round
+       now routes again up to three times; no ECO round has finished at
+       either level, so the tile's setup miss (-20.9 ps) stands.
+     - runs ``signoff-2``, ``eco-1``, ``eco-2``, ``eco-3``, ``eco-4``

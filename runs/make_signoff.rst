@@ -382,3 +382,16 @@ fall inside the routing box of the worker that routes its net, and
 DRT-1231 is raised when none do. Iterations 0, 1 and 2 shift the workers'
 boxes, and the second stop came in iteration 2, on a pin that no try had
 named before; whether its net was one that the round removed was not read.
+
+Two more trials followed at 14 threads. In ``eco-3`` (20:52) hold repair
+left the 2,056 nets of more than 8 pins alone, and still inserted the same
+57 hold buffers on the same cells, so no hold buffer stands on a wide net;
+the change was dropped and the run stopped before its routing. Read on the
+same change, the 16 widest of the 258 nets that ``eco-2`` rerouted have 44 to
+53 pins, such as ``net4219``, each reached through one of the 58 flops
+that a new hold buffer drives, which the rule for cells on new nets added;
+a flop's scan-enable net from a repair buffer (``net4028``, driven by
+``load_slew4030``) is of this kind. Since ``eco-1`` stopped on the same pin without that rule, the
+rule did not help, and it was taken out again. ``eco-4`` (from 20:57) runs
+the round as committed after that: the nets of new, moved and widened cells
+only, and up to three tries on DRT-1231.

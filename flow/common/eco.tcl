@@ -110,28 +110,6 @@ proc moved_cells {before} {
   return $cells
 }
 
-# Cells of the start that the change connected to a new net, such as the
-# flop whose D pin a new hold buffer drives. In run eco-1 the router found
-# no access point on such a pin (u_queue.g_entry[13].pos_y_q[5]/D) while
-# the flop's other wires stayed, as in run signoff-2; so each such cell's
-# nets are routed again as a whole. "nets" lists the nets' names before
-# the change. The cells given in "changed" and macros are left out.
-proc cells_on_new_nets {nets changed} {
-  set old [dict create {*}[concat {*}[lmap name $nets {list $name 1}]]]
-  set skip [dict create {*}[concat {*}[lmap inst $changed {list [$inst getName] 1}]]]
-  set cells {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[dict exists $old [$net getName]]} continue
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![dict exists $skip [$inst getName]] && ![[$inst getMaster] isBlock]} {
-        dict set cells [$inst getName] $inst
-      }
-    }
-  }
-  return [dict values $cells]
-}
-
 # Remove the wires of every signal net on the given cells, for the router
 # to route them again. Returns the number of nets and of wires removed.
 proc remove_wires_of {cells} {

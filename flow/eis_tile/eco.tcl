@@ -32,7 +32,6 @@ report_stage eco_start
 # Lock every cell of the start, so that only new and resized cells move
 set block [ord::get_db_block]
 lassign [lock_placed_cells] before held
-set nets_before [lmap net [$block getNets] {$net getName}]
 
 # Apply the change and legalize it
 global_route -start_incremental
@@ -41,12 +40,10 @@ global_connect
 legalize_change $before $held
 check_placement -verbose
 
-# Drop the wires of every net on a new, moved or resized cell, and on each
-# cell that the change connected to a new net
+# Drop the wires of every net on a new, moved or resized cell
 set changed [moved_cells $before]
-set joined [cells_on_new_nets $nets_before $changed]
-lassign [remove_wires_of [concat $changed $joined]] nets removed
-puts "eco: [llength $changed] new, moved or resized cells and [llength $joined] cells on their new nets, $nets nets on them, $removed wires removed for rerouting"
+lassign [remove_wires_of $changed] nets removed
+puts "eco: [llength $changed] new, moved or resized cells, $nets nets on them, $removed wires removed for rerouting"
 
 # Route the nets whose pins changed or moved, on fresh guides. The router
 # leaves routed nets alone in iterations 0 to 2 and works around the markers

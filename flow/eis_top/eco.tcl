@@ -58,7 +58,6 @@ if {$markers} {
 
   # Lock every placed cell, so that only new and resized cells move
   lassign [lock_placed_cells] before held
-  set nets_before [lmap net [$block getNets] {$net getName}]
 
   # Repair on the extracted parasitics. Repair legalizes by itself and can
   # stop with DPL-0036 on a buffer that it put over a tile, so its changes
@@ -77,12 +76,11 @@ if {$markers} {
   global_connect
   check_placement -verbose
 
-  # Rip up the wires of every net on a new, moved or resized cell and on
-  # each cell that the change connected to a new net, then route them again
+  # Rip up the wires of every net on a new, moved or resized cell, then
+  # route them again
   set changed [moved_cells $before]
-  set joined [cells_on_new_nets $nets_before $changed]
-  lassign [remove_wires_of [concat $changed $joined]] nets removed
-  puts "ECO: [llength $changed] new, moved or resized cells and [llength $joined] cells on their new nets, $nets nets on them, $removed wires removed for rerouting"
+  lassign [remove_wires_of $changed] nets removed
+  puts "ECO: [llength $changed] new, moved or resized cells, $nets nets on them, $removed wires removed for rerouting"
   global_route -end_incremental -congestion_report_file $reports_dir/5_eco_congestion.rpt
   route_change 3 -output_drc $reports_dir/5_eco_drc.rpt -droute_end_iter 20 -verbose 1
   if {![design_is_routed]} {

@@ -129,7 +129,11 @@ Open:
   inside the router's worker box): after a retry passed the first stop, in
   iteration 0, it stopped on another pin in iteration 2 (`eco-2`). The top's slew misses (C7) wait for a
   routed top.
-- `make signoff` in one working session (C9).
+- `make signoff` in one working session (C9). The top's first routing
+  iteration took 2.3 times the tile's processor time on 3.1 times its wire;
+  at that rate the top's routing alone would need five to seven hours of
+  the whole machine, so the run cannot fit six hours until routing gets
+  cheaper at both levels.
 
 ## Using the repository
 
