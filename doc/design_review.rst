@@ -420,7 +420,8 @@ scripts against the records.
      - serious
      - Open. The same stop on the same pin came with only the 126 nets of
        the 60 changed cells rerouted and new cells kept one site from the
-       rest (``eco-1``), and the flop has no changed cell in its row. In
+       rest (``eco-1``); the flop has no changed cell in its row, and its
+       D net, ``enq_pos_y[5]``, is not among those rerouted. In
        this router's source the stop comes when none of a pin's access
        points lies inside the routing box of the worker that routes its
        net. Routing again after removing the named flop's wires passed it,

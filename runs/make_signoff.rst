@@ -349,9 +349,13 @@ with their wires, and removes the wires of the nets on new, moved or
 widened cells (``eco-1``: 60 cells, 126 nets, 68 wires). A check of the
 stop in ``signoff-2``, repeating that round's legalization, found no new or
 resized cell in the row of ``u_queue.g_entry[13].pos_y_q[5]``: the flop was
-not beside the change. Its D pin is one of 64 loads of ``enq_pos_y[5]``,
-whose wire the round removes because a hold buffer now drives another of
-its loads.
+not beside the change. Its D pin is one of the 40 pins of
+``enq_pos_y[5]``, which is not among the nets that the round reroutes in
+``eco-1`` and ``eco-4`` (read by repeating the round's change up to the
+removal of wires): the router stops on a routed net that the change never
+touched, as the kit's notes describe for DRT-1231. The widest of those 126
+nets are two of 50 pins and a clock leaf of 15, all on the two widened
+flops.
 
 - ``eco-1`` (4 threads, from 17:23): pin access took 15 minutes, and the
   first iteration printed the same DRT-1231 on the same pin between 50 and

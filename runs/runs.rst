@@ -370,3 +370,23 @@ tile's abstract. The tile's ``tile-5`` row gives its extracted figures.
      - see the record
      - not recorded
      - ``make_signoff.rst``
+   * - eco-3
+     - eis_tile ECO round on ``signoff-2``'s route, hold repair off nets of more than 8 pins
+     - repair; stopped before its routing (the same 57 hold buffers)
+     - +6.1 (estimate after repair)
+     - 0.00
+     - 8.0 (estimate after repair)
+     - 0
+     - not routed
+     - not recorded
+     - ``make_signoff.rst``
+   * - eco-4
+     - eis_tile ECO round on ``signoff-2``'s route, commit ``d2009eb``, 14 threads
+     - see the record
+     - +6.1 (estimate after repair)
+     - 0.00
+     - 8.0 (estimate after repair)
+     - 0
+     - see the record
+     - not recorded
+     - ``make_signoff.rst``
