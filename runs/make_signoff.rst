@@ -368,7 +368,8 @@ flops.
   second passed it; its iterations 0 and 1 left 3,797 and 2,933 markers
   (33.5 and 27.1 minutes, 7.1 and 5.7 hours of processor time, 24.9 GB at
   peak), and iteration 2 stopped on DRT-1231 at another pin,
-  ``u_admit.g_entry[20].pos_x_q[7]/D``. The third try started at 20:46.
+  ``u_admit.g_entry[20].pos_x_q[7]/D``. The third try started at 20:46 and
+  was stopped at 20:52, inside its iteration 0, for the next trial.
 
 The markers after iteration 1 of the second try
 (``5_eco.drc.rpt-1.rpt``) are 2,045 spacing markers on M1 and M2 between
@@ -398,4 +399,25 @@ a flop's scan-enable net from a repair buffer (``net4028``, driven by
 ``load_slew4030``) is of this kind. Since ``eco-1`` stopped on the same pin without that rule, the
 rule did not help, and it was taken out again. ``eco-4`` (from 20:57) runs
 the round as committed after that: the nets of new, moved and widened cells
-only, and up to three tries on DRT-1231.
+only, and up to three tries on DRT-1231. Its first try stopped on the same
+pin at the same point. The second passed it, and its iterations 0 and 1
+left 2,936 and 2,637 markers (28.2 and 32.6 minutes, 6.0 and 7.0 hours of
+processor time, 24.3 GB at peak):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 2637.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     M5     V5     M6
+   CutSpcTbl            0      0      0      0      6      0      0      1      0
+   EOL                  0      5      0      6      0      3      0      0      0
+   Metal Spacing      915   1517      0      6      0      7      1      0      1
+   Recheck              0      3      0      2      0      0      0      0      0
+   Short                0     29      1     20      0     10     11      0      3
+   eolKeepOut           0     42      0     18      0     24      6      0      0
+
+As in ``eco-2``, 2,021 of them are spacings on M1 and M2 between a rail and
+a clock net that the change did not touch, and the 915 on M1 did not move
+between the iterations; about 200 are others. The run was stopped in
+iteration 2 at the end of the session's working time, so no ECO round has
+reached its end, and the tile's final stage and sign-off were not run on
+it.

@@ -362,12 +362,12 @@ tile's abstract. The tile's ``tile-5`` row gives its extracted figures.
      - ``make_signoff.rst``
    * - eco-2
      - eis_tile ECO round on ``signoff-2``'s route, 14 threads, with DRT-1231 retries
-     - see the record
+     - ECO routing; the third try was stopped in iteration 0 (second try: 2,933 markers after iteration 1, DRT-1231 in iteration 2)
      - +6.1 (estimate after repair)
      - 0.00
      - 8.0 (estimate after repair)
      - 0
-     - see the record
+     - 2,933 routing markers (second try)
      - not recorded
      - ``make_signoff.rst``
    * - eco-3
@@ -382,11 +382,11 @@ tile's abstract. The tile's ``tile-5`` row gives its extracted figures.
      - ``make_signoff.rst``
    * - eco-4
      - eis_tile ECO round on ``signoff-2``'s route, commit ``d2009eb``, 14 threads
-     - see the record
+     - ECO routing, iteration 1 of the second try (2,637 markers); stopped
      - +6.1 (estimate after repair)
      - 0.00
      - 8.0 (estimate after repair)
      - 0
-     - see the record
+     - 2,637 routing markers
      - not recorded
      - ``make_signoff.rst``
