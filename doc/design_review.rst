@@ -429,6 +429,7 @@ scripts against the records.
        now routes again up to three times. After the retry, iterations 0
        and 1 leave 2,936 and 2,637 markers, 2,021 of them M1 and M2
        spacings between the rails and clock nets that the change did not
-       touch (``eco-4``, stopped in iteration 2). No ECO round has finished
+       touch, and iteration 2 stops on the second pin again (``eco-4``, the
+       committed round). No ECO round has finished
        at either level, so the tile's setup miss (-20.9 ps) stands.
      - runs ``signoff-2``, ``eco-1``, ``eco-2``, ``eco-3``, ``eco-4``

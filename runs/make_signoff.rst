@@ -417,7 +417,8 @@ processor time, 24.3 GB at peak):
 
 As in ``eco-2``, 2,021 of them are spacings on M1 and M2 between a rail and
 a clock net that the change did not touch, and the 915 on M1 did not move
-between the iterations; about 200 are others. The run was stopped in
-iteration 2 at the end of the session's working time, so no ECO round has
-reached its end, and the tile's final stage and sign-off were not run on
-it.
+between the iterations; about 200 are others. Iteration 2 then stopped on
+DRT-1231 at ``u_admit.g_entry[20].pos_x_q[7]/D``, as in ``eco-2``, and the
+third try was stopped at 22:57 at the end of the session's working time.
+No ECO round has reached its end, and the tile's final stage and sign-off
+were not run on one.

@@ -382,7 +382,7 @@ tile's abstract. The tile's ``tile-5`` row gives its extracted figures.
      - ``make_signoff.rst``
    * - eco-4
      - eis_tile ECO round on ``signoff-2``'s route, commit ``d2009eb``, 14 threads
-     - ECO routing, iteration 1 of the second try (2,637 markers); stopped
+     - ECO routing; the second try left 2,637 markers after iteration 1 and stopped on DRT-1231 in iteration 2; the third was stopped
      - +6.1 (estimate after repair)
      - 0.00
      - 8.0 (estimate after repair)

@@ -128,8 +128,9 @@ Open:
   estimate, but its routing stops on DRT-1231 (a pin with no access point
   inside the router's worker box): after a retry passed the first stop, in
   iteration 0, it stopped on another pin in iteration 2 (`eco-2`), and
-  2,637 markers were left after iteration 1 (`eco-4`), most of them
-  spacings between the rails and clock nets that the change did not touch. The top's slew misses (C7) wait for a
+  2,637 markers were left after iteration 1, most of them spacings between
+  the rails and clock nets that the change did not touch; the committed
+  round repeats this (`eco-4`). The top's slew misses (C7) wait for a
   routed top.
 - `make signoff` in one working session (C9). The top's first routing
   iteration took 2.3 times the tile's processor time on 3.1 times its wire;
