@@ -265,8 +265,11 @@ it. The state says whether it is fixed, and by which run.
        machine's 15 cores. As the floorplan stands, with the top's wiring
        confined below M7 to the 54,843 um2 outside the tiles, the whole run
        cannot fit six hours unless routing gets cheaper at both levels
-       (C18). Open.
-     - runs ``signoff-1``, ``signoff-2``, ``top-10c``
+       (C18). Without the clock tree's double-spacing rule the tile's
+       routing takes 16 minutes and 10.5 GB (``ndr-1``), so the two
+       routings no longer need the whole machine's memory each. Open
+       until a whole run has ended within six hours.
+     - runs ``signoff-1``, ``signoff-2``, ``top-10c``, ``ndr-1``
    * - C10
      - CI took 49 to 61 minutes, its steps one after another.
      - minor
@@ -383,9 +386,15 @@ scripts against the records.
        only 0.15. The tile's derating (0.6, 0.5 and 0.3 on M2 to M4) left
        the top's global route with overflow it did not remove
        (``topgr-1``), so the top's demand on M2 and M3 has to fall at its
-       cause.
+       cause. The cost came from the clock tree's wire rule: the tree
+       builder gave 487 of the tile's clock nets double spacing on M1 to
+       M7 by default. Without it the tile routes to 0 markers in 16
+       minutes and 3.1 hours of processor time at a peak of 10.5 GB,
+       against 3 hours 18 minutes, 34.8 hours and 21.0 GB (``ndr-1``).
+       Fixed at the tile. The top's tree, which gave 1,338 nets the rule,
+       leaves it out too; not yet routed in detail.
      - runs ``signoff-1``, ``tile-9q``, ``tile-9b``, ``top-10c``,
-       ``topgr-1``
+       ``topgr-1``, ``ndr-1``
    * - C19
      - Synthesis merged the top's four column reset registers into one flop,
        which drove all eight tiles' ``rst_n`` across the die. The path into

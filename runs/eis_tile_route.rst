@@ -765,3 +765,87 @@ and the tile's ECO trial.
 The split went into the clock stage. Whether it clears the routed slew at
 TT is not known until the tile is routed again and signed off; no detailed
 route has run on ``clk-2``.
+
+Run ndr-1
+---------
+
+The tile's detailed routing took 3 hours 18 minutes and 34.8 hours of
+processor time in run ``signoff-2``, at a peak of 21.0 GB, on 45,231 nets.
+Its iteration 0 alone took 6.1 hours of processor time, and its memory
+grew to 18 GB while it ran. The routed database showed the cause: the tree
+builder had given 487 clock nets, the upper half of the tree's levels, a
+non-default rule of its own (``CTS_NDR_0`` to ``CTS_NDR_239``) with the
+default width and double spacing on every layer from M1 to M7. The tree
+builder applies that rule unless told otherwise, and the clock stage did
+not say. On M1 to M3, next to the M1 and M2 rails at 0.27 um, a pin of
+such a net leaves the router little room. The ECO trials' rail-to-clock
+spacing markers (C21 of the design review) may come from the same rule;
+the ECO round on this route shows whether they do.
+
+Run ``ndr-1`` repeated the clock stage, the global route and the detailed
+route of commit ``86aa99c`` with ``-apply_ndr none`` added to the tree
+builder, on ``signoff-2``'s placement, at the pinned 7 and 14 threads.
+From 23:51 to 00:10 a rebuild of the tile to its placement (7 threads) ran
+beside it, so the routing's times are those of a busy machine.
+
+.. code-block:: text
+
+   iteration kind          violations  minutes   total  classes
+           0 optimization       11736      5.4     5.4
+           1 optimization        1486      5.2    10.6  Lef58EolKeepOut M2 360, Recheck M2 298, Metal Spacing M3 227, Recheck M3 160
+           2 optimization        1008      3.3    13.9  Recheck M2 249, Lef58EolKeepOut M2 201, Recheck M3 159, Metal Spacing M3 152
+           3 optimization          13      1.5    15.4  Recheck M3 4, Lef58EolKeepOut M2 3, Recheck M2 3, Lef58SpacingEndOfLine M2 1
+           4 guides tiles           5      0.1    15.4  Lef58EolKeepOut M2 3, Metal Spacing M3 1, Lef58SpacingEndOfLine M2 1
+           5 stubborn tiles          0      0.8    16.2
+
+.. list-table:: Detailed routing of the tile, 14 threads
+   :header-rows: 1
+
+   * - figure
+     - signoff-2 (tree with the double-spacing rule)
+     - ndr-1 (default rule)
+   * - markers after iteration 0 / 1 / 2
+     - 16,189 / 2,629 / 1,965
+     - 11,736 / 1,486 / 1,008
+   * - iterations to 0 markers
+     - 0 to 6
+     - 0 to 5
+   * - router's wall time
+     - 3 h 18 min
+     - 16 min 15 s
+   * - router's processor time
+     - 34.8 h
+     - 3.1 h
+   * - router's peak memory
+     - 21.0 GB
+     - 10.5 GB
+   * - wire / vias
+     - 346,375 um / 526,128
+     - 339,658 um / 512,720
+   * - extracted setup WNS at SS (TNS)
+     - -20.9 ps (-46.9 ps)
+     - -12.5 ps (-23.8 ps)
+   * - hold at FF / SS
+     - +2.0 / +11.3 ps
+     - +0.8 / +13.3 ps
+   * - slew and capacitance misses
+     - 0
+     - 0
+   * - clock at SS: insertion (mean), skew
+     - 258.5 to 318.9 ps (278.9), 60.3 ps
+     - 288.1 to 339.7 ps (306.5), 51.5 ps
+   * - clock at FF: insertion (mean), skew
+     - 148.1 to 192.3 ps (163.0), 44.2 ps
+     - 163.2 to 194.9 ps (176.3), 31.7 ps
+
+Iteration 0 took 5.4 minutes against 29.8, and no later iteration took
+more than 5.2 minutes. The clock stage is also that of ``clk-2`` (leaves
+split at 40 um), which adds 22 buffers and does not change the router's
+load much; the two changes are not separated in this run. Without the
+wider spacing the clock wires couple more to their neighbours, and the
+mean insertion delay at SS rose by 27.6 ps on the extracted wires; the
+skew fell by 8.8 ps. The worst setup path now runs from
+``u_queue.issue_q[2]`` to ``u_fetch.h1_pos_y_q[8]``.
+
+The rule went out of the clock stage at both levels (the top's tree had it
+on 1,338 nets in run ``top-10b``).

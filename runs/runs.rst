@@ -390,3 +390,13 @@ tile's abstract. The tile's ``tile-5`` row gives its extracted figures.
      - 2,637 routing markers
      - not recorded
      - ``make_signoff.rst``
+   * - ndr-1
+     - eis_tile, commit ``86aa99c`` with the clock tree's default wire rule, on ``signoff-2``'s placement
+     - detailed route, 0 markers after iteration 5 in 16 minutes (``signoff-2``: 3 h 18 min)
+     - -12.5 (extracted)
+     - -0.02
+     - 0.8
+     - 0
+     - 0 routing markers
+     - 8,143
+     - ``eis_tile_route.rst``

@@ -63,9 +63,10 @@ rtl_sims &
 
 # The tile through its clock stage and that stage's views, on which the
 # top builds from its floorplan to its global route while the tile routes.
-# The two levels' detailed routings run one after the other: each takes
-# about 21 to 23 GB at its pinned thread count, and a top route started
-# beside the tile's was killed for lack of memory (run top-7).
+# The two levels' detailed routings run one after the other: a top route
+# started beside the tile's was killed for lack of memory (run top-7), when
+# each took 21 to 23 GB. The tile's now peaks at 10.5 GB and ends before the
+# top's global route (run ndr-1).
 step tile_clock_views "$MAKE" tile-clock-views
 top_build() {
   step top_global "$MAKE" top-global

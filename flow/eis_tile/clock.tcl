@@ -18,8 +18,16 @@ unset_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
 # Build the tree of SLVT BUFx12 buffers. With LVT buffers the tree reached
 # 341 ps mean insertion and 49 ps skew at SS, over the specification's 300
 # and 44 ps. The few hundred buffers add little to the SLVT share.
+#
+# The tree's nets keep the default width and spacing. By default the tree
+# builder gives the upper half of its levels a rule of double spacing on
+# every layer, M1 to M3 included; in run signoff-2 those were 487 nets,
+# and the detailed router took 3 hours 18 minutes and 34.8 hours of
+# processor time over them, at a peak of 21 GB. On the same placement
+# without the rule (run ndr-1) it routed to 0 markers in 16 minutes and
+# 3.1 hours of processor time, at a peak of 10.5 GB.
 repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -root_buf BUFx12_ASAP7_75t_SL -buf_list BUFx12_ASAP7_75t_SL
 
 # Split the leaves wider than 40 um between their buffer and a copy of it

@@ -11,14 +11,15 @@ set ::clock_tree_built 1
 read_constraints $sdc_file func
 set_routing_layers -signal [join $route_layers -] -clock M4-[lindex $route_layers 1]
 
-# Route on the global route's guides. Iterations 0 to 4 rip up and reroute
-# (0 to 2 every net, 3 and 4 around the markers left, at rising marker
-# cost), and 5 and 6 are what the router calls guides-tiles iterations. A
-# second call starts again from a full pass, so the end is set here. In run
-# signoff-1 at 14 threads the markers fell 15,639, 2,728, 2,081, 249, 24, 1
-# and 1, in 3 hours 37 minutes, and each of iterations 0 to 3 took 34 to 57
-# minutes whatever was left, since the router sets up every region before
-# it finds it clean. A report of the markers after every iteration gives
+# Route on the global route's guides. Iterations 0 to 2 rip up and reroute
+# every net, 3 on work around the markers left at rising marker cost, and
+# the router turns to its guides-tiles and stubborn-tiles iterations once
+# few are left. A second call starts again from a full pass, so the end is
+# set here; the router stops early when no marker is left. In run ndr-1 at
+# 14 threads the markers fell 11,736, 1,486, 1,008, 13, 5 and 0 over
+# iterations 0 to 5 in 16 minutes. Run signoff-2, whose clock tree still
+# had the tree builder's double-spacing rule, needed iterations 0 to 6 and
+# 3 hours 18 minutes. A report of the markers after every iteration gives
 # the record of each class.
 detailed_route -output_drc $reports_dir/5_route.drc.rpt -drc_report_iter_step 1 -verbose 1 -droute_end_iter 6
 set violations 0

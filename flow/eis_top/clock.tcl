@@ -108,13 +108,16 @@ puts "moved $moved clock pins onto the stretches' trees"
 # Build each stretch's tree and each gate's tree below it, and the pclk
 # tree. With -clk_nets a gate's net gets a tree only if it is listed, and
 # the names go in as one string, since the tree builder splits them on
-# spaces.
+# spaces. The tree's nets keep the default width and spacing: the tree
+# builder's default rule of double spacing on the upper half of its
+# levels made the tile's detailed routing twelve times slower (run
+# ndr-1), and here it covered 1,338 nets (run top-10b).
 set tree_roots [concat [dict values $stretch_nets] [list [$block findNet pclk]]]
 set tree_nets [concat $tree_roots [gated_nets $tree_roots]]
 puts "building [llength $tree_nets] clock nets"
 set placed [placed_cells]
 clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}]] \
-  -sink_clustering_enable -no_insertion_delay \
+  -sink_clustering_enable -no_insertion_delay -apply_ndr none \
   -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set_propagated_clock [all_clocks]
 
