@@ -224,9 +224,13 @@ it. The state says whether it is fixed, and by which run.
        moved or widened cells and of the cells on their new nets, keeps new
        cells one site from the rest, and routes again after DRT-1231 (C21).
        Its repair takes the tile's setup from -20.9 to +6.1 ps and hold to
-       +8.0 ps on the estimate (``eco-1``, ``eco-2``). No ECO round has run
-       to its end. Open.
-     - runs ``signoff-2``, ``eco-1``, ``eco-2``
+       +8.0 ps on the estimate (``eco-1``, ``eco-2``). On the route
+       without the clock tree's double-spacing rule (C18) the round ran to
+       its end for the first time: 3 resized cells and 94 hold buffers,
+       0 routing markers after 6 minutes of routing, and WNS +7.9 ps and
+       hold +7.8 ps on the extracted wires (``ndr-1``). Fixed at the tile,
+       to be confirmed by its sign-off; the top's round has not run.
+     - runs ``signoff-2``, ``eco-1``, ``eco-2``, ``ndr-1``
    * - C7
      - 181 top pins miss the slew limit, led by the SE pins of clock gates
        outside the scan-enable tree, and 26 tile pins by up to 28 ps.
@@ -439,6 +443,11 @@ scripts against the records.
        and 1 leave 2,936 and 2,637 markers, 2,021 of them M1 and M2
        spacings between the rails and clock nets that the change did not
        touch, and iteration 2 stops on the second pin again (``eco-4``, the
-       committed round). No ECO round has finished
-       at either level, so the tile's setup miss (-20.9 ps) stands.
-     - runs ``signoff-2``, ``eco-1``, ``eco-2``, ``eco-3``, ``eco-4``
+       committed round). On the route without the clock tree's
+       double-spacing rule (C18) the same round routed to 0 markers on its
+       first try with no DRT-1231 and no rail-to-clock marker (``ndr-1``),
+       so those markers came from the rule. Whether DRT-1231 had the same
+       cause is not proven, since that round's change differs. Settled for
+       the tile's round as it stands; the top's round has not run.
+     - runs ``signoff-2``, ``eco-1``, ``eco-2``, ``eco-3``, ``eco-4``,
+       ``ndr-1``

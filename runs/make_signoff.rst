@@ -422,3 +422,34 @@ DRT-1231 at ``u_admit.g_entry[20].pos_x_q[7]/D``, as in ``eco-2``, and the
 third try was stopped at 22:57 at the end of the session's working time.
 No ECO round has reached its end, and the tile's final stage and sign-off
 were not run on one.
+
+ECO round on the route without the double-spacing rule (run ndr-1)
+-------------------------------------------------------------------
+
+The committed ECO round (commit ``0accf45``, unchanged since ``eco-4``) ran
+by the recipe's own target on run ``ndr-1``'s routed tile, whose clock tree
+has no non-default rule (record of the tile's routing), at 14 threads from
+00:11 to 00:27, beside the ``make signoff`` run ``signoff-3`` from 00:14.
+Its repair put in 1 slew buffer, resized 3 cells (1 wider, 2 swaps of
+threshold voltage) for setup, from -12.5 to +8.1 ps on the estimate, and
+inserted 94 hold buffers for the 8 ps hold margin. 96 cells were legalized
+one site apart from the rest and the wires of 194 nets were removed. The
+routing then ran to its end on its first try, with no DRT-1231:
+
+.. code-block:: text
+
+   iteration kind          violations  minutes   total  classes
+           0 optimization         311      2.7     2.7
+           1 optimization           4      3.1     5.8  Short M2 4
+           2 optimization           1      0.2     6.0  Short M2 1
+           3 guides tiles           0      0.0     6.0
+
+On the extracted wires after the round the tile reads WNS +7.9 ps at SS
+(worst path ``u_queue.issue_q[0]`` to ``u_fetch.h1_pos_y_q[8]``), hold
++7.8 ps at FF and +20.5 ps at SS, and no slew or capacitance miss; the
+router's peak was 11.4 GB and the round took 943 s. No rail-to-clock
+spacing marker of the ``eco-2`` and ``eco-4`` kind appeared, so those came
+from the tree's double-spacing rule. Whether DRT-1231 has the same cause is
+not proven: the round's change differs from ``eco-4``'s (96 cells against
+60), and the stop came in ``eco-4``'s iterations 0 and 2 on pins of nets that
+the change did not touch.

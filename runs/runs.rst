@@ -400,3 +400,13 @@ tile's abstract. The tile's ``tile-5`` row gives its extracted figures.
      - 0 routing markers
      - 8,143
      - ``eis_tile_route.rst``
+   * - ndr-1 ECO
+     - eis_tile ECO round of commit ``0accf45`` on ``ndr-1``'s route, 14 threads
+     - ECO round to its end: 0 markers after iteration 3, 943 s
+     - +7.9 (extracted)
+     - 0.00
+     - 7.8
+     - 0
+     - 0 routing markers
+     - 8,153
+     - ``make_signoff.rst``
