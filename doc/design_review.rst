@@ -395,7 +395,7 @@ scripts against the records.
        M7 by default. Without it the tile routes to 0 markers in 16
        minutes and 3.1 hours of processor time at a peak of 10.5 GB,
        against 3 hours 18 minutes, 34.8 hours and 21.0 GB (``ndr-1``).
-       Fixed at the tile. The top's tree, which gave 1,338 nets the rule,
+       Fixed at the tile. The top's tree, which gave 1,320 nets the rule,
        leaves it out too; not yet routed in detail.
      - runs ``signoff-1``, ``tile-9q``, ``tile-9b``, ``top-10c``,
        ``topgr-1``, ``ndr-1``

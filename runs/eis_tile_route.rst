@@ -848,4 +848,4 @@ skew fell by 8.8 ps. The worst setup path now runs from
 ``u_queue.issue_q[2]`` to ``u_fetch.h1_pos_y_q[8]``.
 
 The rule went out of the clock stage at both levels (the top's tree had it
-on 1,338 nets in run ``top-10b``).
+on 1,320 nets in run ``top-10b``; its trunk keeps a rule of its own).
