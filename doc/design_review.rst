@@ -316,8 +316,12 @@ scripts against the records.
        ``signoff-2`` it is 60.3 ps at SS (mean 278.9 ps) and 44.2 ps at FF,
        and the worst setup path (-20.9 ps) launches from a flop behind the
        ungated tree's two delay buffers. The balance, set on estimated
-       wires, does not hold once routed. Open.
-     - runs ``tile-9k``, ``signoff-2``
+       wires, does not hold once routed. In ``signoff-3``, with the tree's
+       wires at default spacing, the final tile reads 51.5 ps of skew and
+       306.5 ps of mean insertion at SS against 44 and 300 ps (own clock
+       check; the clock stage's estimate was already 303.0 ps), and meets
+       both at TT and FF. Open.
+     - runs ``tile-9k``, ``signoff-2``, ``signoff-3``
    * - C13
      - The placed tile's abstract gives ``clk`` the input load of all
        11,306 flops, since the tile has no tree yet, and the top's tile
@@ -422,9 +426,10 @@ scripts against the records.
        ``signoff-2``'s placement the widest leaf fell from 67.8 to 39.8 um
        with insertion delay and skew unchanged (``clk-2``); a wire-length
        repair of the clock nets at 25 um instead added 69 ps of insertion
-       delay and was dropped (``clk-1``). No routed tile has the split yet,
-       so the slew at TT is not known.
-     - runs ``signoff-2n``, ``clk-1``, ``clk-2``
+       delay and was dropped (``clk-1``). With the split, the final tile of
+       ``signoff-3`` passes the sign-off's clock checks, slew at TT
+       included. Fixed.
+     - runs ``signoff-2n``, ``clk-1``, ``clk-2``, ``signoff-3``
    * - C21
      - The tile's ECO round stopped on DRT-1231 (``u_queue.g_entry[13]
        .pos_y_q[5]/D`` without an access point) in its first routing
@@ -451,3 +456,22 @@ scripts against the records.
        the tile's round as it stands; the top's round has not run.
      - runs ``signoff-2``, ``eco-1``, ``eco-2``, ``eco-3``, ``eco-4``,
        ``ndr-1``
+   * - C22
+     - After iteration 1 of the top's detailed routing in ``signoff-3``,
+       1,956 of the 5,839 markers are M3 shorts between a signal and
+       ``VDD`` or ``VSS``. The top's M5 straps are 0.312 um wide every
+       2.7 um (VDD and VSS in turn), against the tile's 0.12 um pairs
+       every 5.4 um, and each crossing with an M2 rail stacks a via of 8
+       cuts on V2, 6 on V3 and 5 on V4 (24,828 stacks): every strap takes
+       the 8 vertical M3 tracks below it along its whole length, and its
+       M3 and M4 pads every 0.54 um stand across the horizontal M4 tracks
+       of the rail rows.
+     - serious
+     - Open. The straps were widened for the top's IR drop (C5) and have
+       not been judged for routing. Where the markers lie against the
+       pads, and whether the top's M2 to M4 demand falls with narrower M5
+       straps and the drop carried on M6 to M9, is to be judged at global
+       route and iteration 0.
+     - run ``signoff-3`` (routing iteration 1, read from the router's
+       report and the global-routed database)
+

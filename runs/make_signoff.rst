@@ -453,3 +453,90 @@ from the tree's double-spacing rule. Whether DRT-1231 has the same cause is
 not proven: the round's change differs from ``eco-4``'s (96 cells against
 60), and the stop came in ``eco-4``'s iterations 0 and 2 on pins of nets that
 the change did not touch.
+
+Run signoff-3
+-------------
+
+Run ``signoff-3`` is the third ``make signoff`` from an empty ``build/``,
+on a clone of commit ``0accf45`` (the clock stages without the tree
+builder's double-spacing rule), started at 00:14:22 on 2026-12-27 with the
+pinned thread counts: 7 for the tile's stages, 14 for its detailed routing
+and ECO round, 6 and 10 for the top's, and 4 for each sign-off run. Until
+00:27 the tile's ECO trial on ``ndr-1`` (14 threads) ran beside it, and from
+02:24 the tile's second sign-off run (4 threads, below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - threads
+     - wall time
+     - result
+   * - ``sim-fourstate``, ``check-latency``
+     - 1
+     - 65 s, 80 s
+     - pass
+   * - tile synthesis to clock stage and its views
+     - 7
+     - 22 min 38 s (89, 82, 589, 240 and 274 s; views 82 s)
+     - clock stage as in ``ndr-1``: WNS +9.7 ps, skew 40.2 ps at SS
+   * - tile global route with repair
+     - 7
+     - 240 s
+     - no overflow, WNS +4.2 ps, hold +8.0 ps at FF
+   * - tile detailed route, extraction and timing
+     - 14
+     - 1,111 s
+     - 0 markers; extracted WNS -12.5 ps, hold +0.8 ps at FF
+   * - tile ECO round
+     - 14
+     - 741 s
+     - 0 markers; extracted WNS +7.9 ps, hold +7.8 ps at FF
+   * - tile final stage, GDS and views
+     - 7
+     - 167 s, 13 s, 257 s
+     - pass
+   * - top synthesis to global route with repair
+     - 6
+     - 46 min 6 s (54, 162, 931, 1,122 and 441 s)
+     - no overflow; WNS -43.7 ps, hold -34.6 ps at FF on the estimate
+   * - tile sign-off (``signoff run -j 4``)
+     - 4
+     - 52 min 26 s (from 01:27:23)
+     - ``SIGNOFF FAIL``: 24 checks passed; slack, clocks and record failed
+   * - tile slice and floorplan checks on the final tile
+     - 2
+     - 22 s
+     - pass: 3,191 slice register bits, 0 outside their columns
+
+Every tile stage repeated ``ndr-1`` to the picosecond, the ECO round
+included (96 cells, 194 nets, 0 markers after iteration 3). The tile's
+detailed routing took 18.5 minutes against ``signoff-2``'s 3 hours 24
+minutes, and the tile was final 1 hour 1 minute after the start.
+
+.. image:: pictures/eis_tile_route_signoff3.png
+
+The picture is the routing stage's own, without the power grid, scaled to
+900 pixels wide with ImageMagick's ``convert``.
+
+The tile's sign-off
+~~~~~~~~~~~~~~~~~~~
+
+The tile's sign-off in this run failed on three items, none of them a miss
+of the layout:
+
+.. code-block:: text
+
+   FAIL  slack        30 of 31 items passed, 872 s
+           fail pending/*: nothing fails under the pending row eis_tile:slack: remove the row
+   FAIL  clocks       10 of 11 items passed, 1866 s
+           fail pending/*: nothing fails under the pending row eis_tile:clocks: remove the row
+   FAIL  record       16 of 17 items passed, 0 s
+           fail setup_slack_ns: 0.007893, recorded as -0.01383 (within 0.0178)
+   SIGNOFF FAIL eis_tile (not signed off): 24 passed; failed: slack, clocks, record; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+The setup miss and the clock slew miss at TT of ``signoff-2n`` are gone,
+so their pending rows had nothing left to cover, and the recorded setup
+figure predates the ECO round. Routing, DRC, LVS, electrical rules, IR
+drop, power, equivalence, the benches, gate-level simulation and mutants
+passed.

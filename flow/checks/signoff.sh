@@ -8,6 +8,10 @@ rm -f "$out"/*.verdict
 MAKE=${MAKE:-make}
 SIGNOFF=${SIGNOFF:-signoff}
 THREADS=${THREADS:-4}
+# The top's sign-off runs alone at the end, so it takes the whole machine
+# less one core: at 4 threads it took 2 hours 26 minutes in run top-6, and at
+# 10 threads 58 minutes in run top-8
+TOP_SIGNOFF_THREADS=${TOP_SIGNOFF_THREADS:-14}
 start=$SECONDS
 began_at=$(date +%FT%T)
 commit=$(git rev-parse --short HEAD 2> /dev/null || echo unknown)
@@ -44,9 +48,10 @@ step() {
 # A level signs off only with SIGNOFF PASS; OPEN exits 0 but is not signed off
 level() {
   local name=$1
+  local threads=$2
   local began=$SECONDS
-  echo "[signoff] signoff_$name: $SIGNOFF run signoff/$name.toml -j $THREADS (started at $(date +%T))"
-  "$SIGNOFF" run "signoff/$name.toml" -j "$THREADS" > "$out/signoff_$name.log" 2>&1
+  echo "[signoff] signoff_$name: $SIGNOFF run signoff/$name.toml -j $threads (started at $(date +%T))"
+  "$SIGNOFF" run "signoff/$name.toml" -j "$threads" > "$out/signoff_$name.log" 2>&1
   local verdict
   verdict=$(grep -E '^SIGNOFF [A-Z]+' "$out/signoff_$name.log" | tail -n 1 | awk '{print $2}')
   grep -E '^SIGNOFF [A-Z]+' "$out/signoff_$name.log" | tail -n 1 | sed "s/^/    signoff_$name: /"
@@ -74,8 +79,11 @@ top_build() {
 top_build &
 top_pid=$!
 
-# The tile to GDS: detailed routing, ECO round and final stage
+# The tile to GDS: detailed routing, ECO round and final stage, then its
+# views. In run signoff-3 the tile's views waited 8 minutes for the top's
+# global route, which they do not need.
 step tile_final "$MAKE" tile-final
+step tile_views "$MAKE" tile-views
 
 # The top's detailed routing, then its ECO round and final stage, which
 # time it on the routed tile's views and so wait for them, beside the
@@ -91,16 +99,15 @@ top_finish() {
 }
 top_finish &
 top_pid=$!
-step tile_views "$MAKE" tile-views
 
 # The tile's sign-off and its slice and floorplan checks on the final
 # layout read only the tile
-level eis_tile
+level eis_tile "$THREADS"
 step tile-final-checks "$MAKE" tile-final-checks CHECK_PARASITICS=spef
 wait $top_pid
 
 # The top's sign-off reads the tile's, so it follows that run
-level eis_top
+level eis_top "$TOP_SIGNOFF_THREADS"
 
 # The project's own checks of both final layouts, with extracted parasitics
 for target in check-utilization check-channels check-outline check-slvt check-clocks flat-timing check-views; do
