@@ -540,3 +540,47 @@ so their pending rows had nothing left to cover, and the recorded setup
 figure predates the ECO round. Routing, DRC, LVS, electrical rules, IR
 drop, power, equivalence, the benches, gate-level simulation and mutants
 passed.
+
+Own checks of the final tile, by hand
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` runs the own checks after the top's sign-off. On the final
+tile of ``signoff-3`` the tile's parts of two of them were run by hand in the
+run's folder, with the sign-off's netlist and SPEF, into a folder of their
+own:
+
+- ``make check-views VIEWS_LEVELS=eis_tile``: the LEF and GDS read back, the
+  GDS box equals the LEF's, and at SS, TT and FF the Liberty model agrees
+  with sta on the final netlist and SPEF within 0.37, 0.36 and 0.38 ps on
+  706 arcs (setup and hold of every input, clock to output, insertion), 5 ps
+  allowed. Pass.
+- the tile's part of ``make check-clocks`` (``flow/checks/clocks.tcl`` with
+  the recipe's settings, one corner a session): at the 11,306 flops, mean
+  insertion and skew of 306.5 and 51.5 ps at SS (fail: 300 and 44 ps
+  allowed), 224.9 and 38.9 ps at TT and 181.6 and 31.7 ps at FF (pass); the
+  238 clock gates are left out, as the specification names. The SS miss is
+  in ``signoff/pending`` (``clocks.eis_tile``).
+
+The tile's sign-off again (run signoff-3t)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the two emptied rows taken out of ``signoff/pending`` (commit
+``525091b``, which changes nothing else that the sign-off reads), the whole
+sign-off ran again on ``signoff-3``'s final tile, copied unchanged into a
+clone of that commit: ``signoff run signoff/eis_tile.toml -j 4 --record
+--out build/signoff-3t``, from 02:24 to 03:17, beside the top's detailed
+routing.
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 1222 s
+   PASS  clocks       10 of 10 items passed, 1841 s
+   PASS  mutants      2 of 2 items passed, 2965 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS eis_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+
+This is the first ``SIGNOFF PASS`` of either level. The recorded figures
+(``runs/signoff.csv``, written by that run) now carry the ECO round's setup
+slack of +7.9 ps. The mutant that survives, ``refill`` inverted in
+``u_lookup.read_valid_q``, is the one that the record of the mutation runs
+shows to be unreachable.

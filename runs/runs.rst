@@ -410,3 +410,23 @@ tile's abstract. The tile's ``tile-5`` row gives its extracted figures.
      - 0 routing markers
      - 8,153
      - ``make_signoff.rst``
+   * - signoff-3
+     - both levels, ``make signoff`` from an empty ``build/``, commit ``0accf45``
+     - tile final (1 h 1 min from the start), its sign-off failed on two emptied pending rows and the recorded setup figure; top: detailed routing, TOP_STAGE_PLACEHOLDER
+     - tile +7.9 (extracted, after the ECO round); top -43.7 (estimate after global route)
+     - tile 0.00
+     - tile 7.8; top -34.6 (estimate)
+     - 0
+     - tile 0 markers; top TOP_MARKERS_PLACEHOLDER
+     - tile 8,153
+     - ``make_signoff.rst``
+   * - signoff-3t
+     - eis_tile, ``signoff run --record`` on ``signoff-3``'s final tile, commit ``525091b``
+     - ``SIGNOFF PASS``
+     - +7.9
+     - 0.00
+     - 7.8
+     - 0
+     - 0 (sign-off: routing, DRC and LVS pass)
+     - 8,153
+     - ``make_signoff.rst``

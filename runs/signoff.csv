@@ -2,18 +2,18 @@ name,figure,value
 eis_tile,bench_job_end_ns,23230.1
 eis_tile,bench_job_start_ns,998.1
 eis_tile,bench_samples_per_cycle,1.309
-eis_tile,cell_area_um2,8163.62
+eis_tile,cell_area_um2,8153.11
 eis_tile,core_area_um2,12815.5
 eis_tile,die_area_um2,13309.6
 eis_tile,excepted_endpoints,0
 eis_tile,exceptions,1
-eis_tile,hold_slack_ns,-0.003251
+eis_tile,hold_slack_ns,0.001096
 eis_tile,period_ns,0.888
-eis_tile,power_mw,25.121
-eis_tile,setup_slack_ns,-0.01383
+eis_tile,power_mw,25.1688
+eis_tile,setup_slack_ns,0.007893
 eis_tile,synth_cells,42213
 eis_tile,timed_endpoints,45804
-eis_tile,wire_length_um,346376
+eis_tile,wire_length_um,339743
 eis_top,bench_job_end_ns,23230.1
 eis_top,bench_job_start_ns,998.1
 eis_top,bench_samples_per_cycle,1.309
