@@ -173,8 +173,12 @@ it. The state says whether it is fixed, and by which run.
        15,639 to 1 in 3 hours 37 minutes, and in ``signoff-2`` from 16,189
        to 0 in 3 hours 18 minutes, but each of iterations 0 to 3 cost 30 to
        57 minutes whatever was left (C18). Fixed at the tile. The top now
-       routes through iteration 6 too, and has not yet run it.
-     - runs ``tile-8``, ``signoff-1`` and ``signoff-2`` (tile)
+       routes through iteration 6 too: in ``signoff-3`` its markers fell
+       28,779, 5,839, 4,580, 486, 159, 137 and 123 in 1 hour 52 minutes;
+       114 of the 123 left are on the clock trunk's double-width nets
+       (C23). Open at the top.
+     - runs ``tile-8``, ``signoff-1`` and ``signoff-2`` (tile),
+       ``signoff-3`` (both)
    * - C2
      - The tile's north band reached 79 to 98% cell density in 5 um bins.
        Equal stage bands put the coordinate pipeline's widest stages there
@@ -474,4 +478,19 @@ scripts against the records.
        route and iteration 0.
      - run ``signoff-3`` (routing iteration 1, read from the router's
        report and the global-routed database)
+   * - C23
+     - The top's detailed routing in ``signoff-3`` ends after iteration 6
+       with 123 markers. 114 of them are ``Rect Only`` shapes on M4, M5, M6
+       and M2, all on the 18 trunk nets (``clock_root_net`` to the tiles'
+       ``clock_tap`` nets), which carry the trunk's own rule of double width
+       and double spacing (``clock_trunk``); those on M4 and M5 went only
+       from 114 after iteration 4 to 108 after iteration 6.
+     - serious
+     - Open. The shapes that a double-width wire makes with its vias and
+       pins are not rectangles, which the rule on those layers forbids.
+       Whether the sign-off's DRC deck flags them is read from the top's
+       sign-off. A trunk rule of default width and double spacing, or
+       trunk wires on layers without the rule, is to be judged at the
+       top's routing.
+     - run ``signoff-3`` (the router's last report)
 

@@ -10,6 +10,10 @@ spine that holds the 17 SRAMs and the top's logic.
 
 The macro is not signed off. The views on this page come from run top-8,
 built on the tile of run tile-7, and its sign-off ended in ``SIGNOFF OPEN``.
+The tile alone has since signed off (``SIGNOFF PASS``, run signoff-3t on the
+tile of ``make signoff`` run signoff-3); no top has yet been routed, timed
+and signed off on that tile, so the macro's figures below still come from
+top-8.
 Inside the macro, setup misses by 64.9 ps at SS and hold by 24.6 ps at FF,
 the layout has 817 DRC markers and 462 LVS shorts, and the clock tree misses
 its insertion and skew targets. The misses that reach the ports are listed

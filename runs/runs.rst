@@ -412,12 +412,12 @@ tile's abstract. The tile's ``tile-5`` row gives its extracted figures.
      - ``make_signoff.rst``
    * - signoff-3
      - both levels, ``make signoff`` from an empty ``build/``, commit ``0accf45``
-     - tile final (1 h 1 min from the start), its sign-off failed on two emptied pending rows and the recorded setup figure; top: detailed routing, TOP_STAGE_PLACEHOLDER
+     - tile final (1 h 1 min from the start), its sign-off failed on two emptied pending rows and the recorded setup figure; top: detailed routing to 123 markers after iteration 6 in 1 h 52 min
      - tile +7.9 (extracted, after the ECO round); top -43.7 (estimate after global route)
      - tile 0.00
      - tile 7.8; top -34.6 (estimate)
      - 0
-     - tile 0 markers; top TOP_MARKERS_PLACEHOLDER
+     - tile 0 markers; top 123 routing markers
      - tile 8,153
      - ``make_signoff.rst``
    * - signoff-3t

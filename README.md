@@ -13,34 +13,37 @@ through-bus.
 The picture shows `eis_top` after two passes of detailed routing (run
 `top-8`), without the power grid: the eight tiles in two rows, the spine
 between them with the 16 cache banks, and the west column with the AXI, APB
-and control logic. The tile routed clean in run `signoff-2` is in
-`runs/pictures/eis_tile_route_signoff2.png`.
+and control logic. The tile of run `signoff-3`, routed clean and signed off, is in
+`runs/pictures/eis_tile_route_signoff3.png`.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 has not been made. Only
+The macro is **not signed off**, and release 1.0 has not been made. Only
 `SIGNOFF PASS` from the `signoff` command counts as signed off.
 
-- The last whole sign-off run of the tile is `signoff-2n`: the tile of the
-  `make signoff` run `signoff-2` (commit `d2e6453`), routed in detail to 0
-  markers and taken to its final stage without an ECO round. Routing, DRC,
-  LVS, electrical rules, IR drop, power, equivalence and the benches pass.
-  Two misses are left: setup -20.9 ps at SS on 4 endpoints, and clock slew
-  at TT of 87.9 ps against 60 ps on 10 pins. The last whole sign-off of the
-  top is that of run `top-8` (commit `ab4bc2d`, `SIGNOFF OPEN`). Every miss
-  stands in `signoff/pending`.
-- `make signoff` has run twice from an empty `build/` and reached its end
-  neither time (`runs/make_signoff.rst`). In `signoff-2` the tile routed
-  from 16,189 to 0 markers in 3 hours 18 minutes. Its ECO round then
-  stopped, first on a resized cell that stayed locked, then on the patches
-  that extraction dropped, then on DRT-1231 in its routing. The first two
-  faults are fixed. The round now reroutes fewer nets and routes again after
-  DRT-1231; in its trial `eco-2` the retry passed the first stop and the
-  router then stopped on another pin, so the third fault is still open.
-- Later runs changed the flow at both levels and were judged at the stage
-  that shows each change (placement, clock tree or global route). Their
-  figures stand in the table below with their runs. Of the top's, none has
-  been routed in detail and signed off yet.
+- **`eis_tile` is signed off**: `SIGNOFF PASS` in run `signoff-3t`, the
+  whole sign-off run on the final tile of the `make signoff` run
+  `signoff-3` (commit `0accf45`), after the two pending rows that the tile
+  no longer needed were removed (commit `525091b`). The tile routes to 0
+  markers, its ECO round ends with setup +7.9 ps and hold +7.8 ps on the
+  extracted wires, and its clock slew meets the limit at TT. The own clock
+  check still reads 306.5 ps mean insertion and 51.5 ps skew at SS against
+  300 and 44 ps (`signoff/pending`, `clocks.eis_tile`).
+- The change that made this possible: the clock tree builder gave the upper
+  half of each tree's levels a double-spacing wire rule by default. Without
+  it the tile's detailed routing takes 16 to 19 minutes and 10.5 GB against
+  3 hours 18 minutes and 21 GB, and its ECO round runs to its end
+  (`ndr-1`, `runs/eis_tile_route.rst`).
+- `eis_top` is not signed off. Its last whole sign-off is that of run
+  `top-8` (commit `ab4bc2d`, `SIGNOFF OPEN`). In `signoff-3` the top built
+  to its global route (setup -43.7 ps and hold -34.6 ps on the estimate) and
+  its detailed routing ran through iteration 6 in 1 hour 52 minutes (16.4 hours
+  of processor time), from 28,779 violations to 123, 114 of them
+  non-rectangular shapes on the clock trunk's double-width wires (C23 in the
+  design review).
+- `make signoff` has not yet run to its end. `signoff-3` had the tile final
+  after 1 hour 1 minute; it was stopped inside the top's detailed routing at
+  the end of the session's working time (`runs/make_signoff.rst`).
 
 The RTL is frozen. Later RTL changes need a reason from a report, a review or
 a failing test. The top's outline at freeze is 492.156 x 327.780 um
@@ -50,8 +53,8 @@ a failing test. The top's outline at freeze is 492.156 x 327.780 um
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 0.888 ns | tile, routed clean and extracted without an ECO round: WNS -20.9 ps on 4 endpoints (TNS -46.9 ps), hold met (sign-off: the same) | `signoff-2`, `signoff-2n` |
-| top timing | 0.888 ns | extracted after two passes of detailed routing: WNS -64.9 ps, hold -24.6 ps; with every committed change, -2.7 ps and hold -27.1 ps after global route and repair (estimated) | `top-8`; `top-10b` |
+| core clock, SS 0.63 V 100 C, 5% OCV | 0.888 ns | tile, routed, after its ECO round, extracted: WNS +7.9 ps, hold +7.8 ps at FF; the sign-off's slack check passes | `signoff-3`, `signoff-3t` |
+| top timing | 0.888 ns | extracted after two passes of detailed routing: WNS -64.9 ps, hold -24.6 ps; on the committed flow, -43.7 ps and hold -34.6 ps after global route and repair (estimated), led by the late launch of `out_tag` behind its clock gate | `top-8`; `signoff-3` |
 | throughput | at least 1.272 samples a cycle | 1.309 (`workload` bench run, 200-cycle read latency) | `signoff run --only bench` |
 | tile size | about 25,000 cells | 42,194 cells from synthesis at `CYCLES_PER_SAMPLE` 4, 45,906 routed | `tile-7` |
 | top's own logic | about 16,000 cells | 46,279 from synthesis, 51,553 placed | `top-3` |
@@ -60,16 +63,16 @@ a failing test. The top's outline at freeze is 492.156 x 327.780 um
 | top outline | about 3:2 | 492.156 x 327.780 um, 1.50 | `make check-outline` on `top-3` |
 | channels between tiles | at most 12 um | 6.000 um | `make check-channels` |
 | SLVT share | at most 32% of cells | tile 1.34%, top 0%, engine 1.18% (before routing) | `make check-slvt`, `runs/own_checks.rst` |
-| tile clock tree | 300 ps mean insertion, 44 ps skew | routed and extracted: 278.9 ps mean, 60.3 ps skew at SS (skew missed), where the clock stage estimated 302.9 ps and 39.8 ps; the sign-off reads clock slew of 87.9 ps at TT on 10 pins against 60 ps, on a 54 um leaf; the clock stage now splits leaves over 40 um (widest 39.8 um, 303.0 ps and 40.2 ps estimated; not yet routed) | tile stage reports and `signoff run` of `signoff-2n`; `clk-2` |
+| tile clock tree | 300 ps mean insertion, 44 ps skew | routed and extracted: 306.5 ps mean, 51.5 ps skew at SS (both missed), 224.9 and 38.9 ps at TT, 181.6 and 31.7 ps at FF; the sign-off's clock checks pass, slew at TT included | own clock check (tile part) and `signoff run` on `signoff-3`'s tile |
 | top clock tree | 500 ps mean insertion, 44 ps skew at the flops | routed and extracted: 558.7 ps mean and 162.7 ps skew at SS (missed); the tree built from the floorplan, with the tiles fed from the trunk's halves, reads 502.8 ps and 70.2 ps at its clock stage on the tile's clock-stage views, the tiles within 4 ps at SS and 12.8 to 14.2 ps late at FF (estimated; skew, insertion and FF alignment missed) | `make check-clocks` on `top-8`; `top-10a` |
 | cache read, uncontended | at most 7 cycles | 7 cycles, every one of 4,541 reads | `make check-latency`, `runs/simulations.rst` |
 | through-bus latency | exactly 2 cycles | 2 cycles, 3,367 words | `make check-latency` |
 | scan chains | every flop on a chain | 8 tile chains of 1,413 or 1,414 flops and 9 top chains, shifted through on the final netlists of `tile-7` and `top-8` | `make sim-scan`, `runs/simulations.rst` |
 | coverage | 90% of lines and branches | top 100% and 99.87%, tile 100% and 100% | `signoff run --only coverage` |
 | static IR drop | 3% per rail (1% tile, 2% top) | tile 0.47% on each rail; top 3.58% on VDD and 4.13% on VSS with the supply model of the integration notes (missed); the wider grid now in the flow halves the worst drop on a like-for-like analysis at placement, not yet with the sign-off | `signoff run` on `signoff-2n`, `--only ir` on `top-8`; `top-9a` |
-| routing | no violations, DRC and LVS clean | tile: 0 markers after iteration 6, and the sign-off passes routing, DRC and LVS; top: 7,637 violations, 817 DRC markers and 462 LVS shorts after two full passes (missed) | `signoff-2n`; `top-8` |
+| routing | no violations, DRC and LVS clean | tile: 0 markers after iteration 5 in 18.5 minutes, and the sign-off passes routing, DRC and LVS; top: 7,637 violations, 817 DRC markers and 462 LVS shorts after two full passes (missed); on the committed flow, 123 markers after iteration 6 in 1 h 52 min, 114 of them on the clock trunk's 18 double-width nets | `signoff-3t`; `top-8`; `signoff-3` |
 | CI | about 20 minutes | 19.6 minutes on a clean clone (20.8 beside another run) | `ci-2`, `ci-1`, `runs/ci.rst` |
-| make signoff | within 6 hours | not yet run to its end; the tile alone takes 3 h 49 min from RTL through routing, and the top's first routing iteration 89 min and 13.9 h of processor time | `signoff-1`, `signoff-2`; `top-10c` |
+| make signoff | within 6 hours | not yet run to its end; in `signoff-3` the tile was final after 1 h 1 min and the top reached detailed routing after 1 h 9 min, which took 1 h 52 min (iterations 0 to 2: 34, 41 and 21 minutes) | `signoff-3` |
 
 `CYCLES_PER_SAMPLE` stays at 4. Values of 5 and 6 shrink the tile to about
 39,800 and 36,700 cells, which is still far above the first estimate, while
@@ -85,9 +88,17 @@ The closure findings C1 to C11 and their states are listed in
 
 Closed, each at the stage named:
 
-- The tile routes clean: 16,189 markers after iteration 0 fall to 0 by
-  iteration 6, and the sign-off passes its routing, DRC and LVS (C1 at the
-  tile; `signoff-2`, `signoff-2n`).
+- The tile signs off (`signoff-3t`): setup, hold, clock slew, routing, DRC,
+  LVS, electrical rules, IR drop, power, equivalence, benches, gate-level
+  simulation and mutants pass on the tile of `make signoff` run `signoff-3`.
+- The tile routes clean in 16 to 19 minutes at 10.5 GB, since the clock
+  trees keep the default wire rule (C1 at the tile, C18 at the tile;
+  `ndr-1`, `signoff-3`).
+- The tile's ECO round runs to its end: 96 cells changed, 0 markers, setup
+  from -12.5 to +7.9 ps and hold +7.8 ps on the extracted wires (C6 and C21
+  at the tile; `ndr-1`, `signoff-3`).
+- The tile's leaves are split at 40 um, and its clock slew at TT meets the
+  limit (C20; `signoff-3t`).
 - The top's tiles are clocked from the trunk's halves and align within 4 ps
   at SS and 7.4 ps at TT at the clock stage (C15 at SS and TT; `top-10a`).
 - The top builds on the tile's clock-stage views, written by
@@ -110,33 +121,26 @@ Closed, each at the stage named:
 
 Open:
 
-- Routing time (C18): each of the tile's first four iterations takes 30 to
-  57 minutes whatever is left to repair, 34.8 hours of processor time in
-  all. The top's iteration 0 leaves 36,972 violations, 89% of them on M2 to
-  M4, after 89 minutes (`top-10c`); the tile's derating of those layers
-  overflows the top's global route (`topgr-1`). The top routes through
-  iteration 6 and has not run that far.
-- The tile's clock (C12, C20): its balance, set on estimated wires, gives
-  60.3 ps of skew once routed, and the worst setup path (-20.9 ps) launches
-  behind its delay buffers; one gated leaf spans 54 um and misses the clock
-  slew limit at TT. The clock stage now splits wide leaves (`clk-2`); no
-  routed tile has the split yet.
-- The top's clock skew (C4): 70.2 ps at SS at the clock stage against 44 ps;
-  the tiles stand 12.8 to 14.2 ps late at FF (C15).
+- The top's routing (C1 at the top, C18, C22): without the double-spacing
+  rule its iteration 0 takes 34 minutes and 5.1 hours of processor time
+  against 89 minutes and 13.9 hours, and leaves 28,779 violations; after
+  iteration 1, 1,956 of 5,839 markers are M3 shorts against the rails' via
+  stacks under the top's 0.312 um M5 straps (`signoff-3`).
+  The route ends after iteration 6 with 123 markers, 114 of them `Rect
+  Only` shapes on the 18 trunk nets that carry the trunk's double-width rule
+  (C23).
+- The tile's clock (C12): 306.5 ps mean insertion and 51.5 ps skew at SS
+  against 300 and 44 ps on the routed wires; the clock stage's estimate is
+  already 303.0 ps.
+- The top's clock (C4): the launch of `out_tag` comes late behind its clock
+  gate on a leaf of 16 loads, and setup misses by 43.7 ps at global route
+  (`signoff-3`); skew at the clock stage misses 44 ps; the tiles stand 12.8
+  to 14.2 ps late at FF (C15).
 - The top's IR drop (C5): the new grid has no sign-off run yet.
-- Timing ECOs (C6, C21): the tile's ECO repair meets setup and hold on the
-  estimate, but its routing stops on DRT-1231 (a pin with no access point
-  inside the router's worker box): after a retry passed the first stop, in
-  iteration 0, it stopped on another pin in iteration 2 (`eco-2`), and
-  2,637 markers were left after iteration 1, most of them spacings between
-  the rails and clock nets that the change did not touch; the committed
-  round repeats this (`eco-4`). The top's slew misses (C7) wait for a
-  routed top.
-- `make signoff` in one working session (C9). The top's first routing
-  iteration took 2.3 times the tile's processor time on 3.1 times its wire;
-  at that rate the top's routing alone would need five to seven hours of
-  the whole machine, so the run cannot fit six hours until routing gets
-  cheaper at both levels.
+- The top's ECO round and slew misses (C6, C7) wait for a routed top.
+- `make signoff` in one working session (C9): the tile is final in about an
+  hour and the top's routing ends after 3 hours 8 minutes (`signoff-3`); its
+  final stage, views and sign-off follow.
 
 ## Using the repository
 
