@@ -481,9 +481,9 @@ scripts against the records.
    * - C23
      - The top's detailed routing in ``signoff-3`` ends after iteration 6
        with 123 markers. 114 of them are ``Rect Only`` shapes on M4, M5, M6
-       and M2, all on the 18 trunk nets (``clock_root_net`` to the tiles'
-       ``clock_tap`` nets), which carry the trunk's own rule of double width
-       and double spacing (``clock_trunk``); those on M4 and M5 went only
+       and M2, all on 13 of the 19 nets (``clk``, ``clock_root_net`` to the
+       tiles' ``clock_tap`` nets) that carry the trunk's own rule of double
+       width and double spacing (``clock_trunk``); those on M4 and M5 went only
        from 114 after iteration 4 to 108 after iteration 6.
      - serious
      - Open. The shapes that a double-width wire makes with its vias and

@@ -584,3 +584,39 @@ This is the first ``SIGNOFF PASS`` of either level. The recorded figures
 slack of +7.9 ps. The mutant that survives, ``refill`` inverted in
 ``u_lookup.read_valid_q``, is the one that the record of the mutation runs
 shows to be unreachable.
+
+The top's detailed routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's routing started at 01:23:06 at 10 threads, beside the tile's
+views and sign-off, and is the first top route past iteration 1. The
+routing stage's own table (``build/eis_top/reports/5_route.iterations.txt``):
+
+.. code-block:: text
+
+   iteration kind          violations  minutes   total  classes
+           0 optimization       28779     33.6    33.6
+           1 optimization        5839     40.5    74.1  Short M3 2000, Lef58EolKeepOut M2 918, Recheck M2 429, Metal Spacing M3 367
+           2 optimization        4580     21.4    95.5  Short M3 1714, Lef58EolKeepOut M2 693, Recheck M2 328, Metal Spacing M3 279
+           3 optimization         486     10.8   106.3  Short M3 136, Rect Only M5 81, Metal Spacing M3 67, Rect Only M4 45
+           4 optimization         159      2.8   109.1  Rect Only M5 75, Rect Only M4 39, Metal Spacing M3 17, Short M3 9
+           5 optimization         137      1.6   110.8  Rect Only M5 72, Rect Only M4 39, Metal Spacing M3 10, Rect Only M2 6
+           6 optimization         123      1.6   112.3  Rect Only M5 72, Rect Only M4 36, Metal Spacing M3 6, Rect Only M6 3
+
+The router took 16.4 hours of processor time at a peak of 22.6 GB. Against
+``top-10c`` (the committed top with the tree builder's rule), iteration 0
+took 33.6 minutes and 5.1 hours of processor time instead of 89.4 minutes
+and 13.9 hours, and left 28,779 violations instead of 36,972.
+
+- After iteration 1, 1,956 of the 2,000 M3 shorts were between a signal and
+  ``VDD`` or ``VSS``. The top's M5 straps are 0.312 um wide every 2.7 um,
+  and each crossing with an M2 rail stacks vias of 8, 6 and 5 cuts on V2,
+  V3 and V4 (24,828 stacks, read from the global-routed database), whose
+  M3 and M4 pads block the tracks below the straps (design review C22).
+- The 123 markers left: 114 ``Rect Only`` shapes, all on 13 of the 19
+  nets that carry the trunk's double-width rule (``clock_east_net`` 21,
+  ``clock_root_net`` 15, ``clock_centre_net`` and ``clock_west_net`` 12
+  each, the rest on ``clock_column_0_net``, ``clock_lead_net``, the tiles'
+  tap nets and ``clk``); no net carries the tree builder's rule any more;
+  6 M3 spacings and 2 shorts between signals and
+  the rails; 1 spacing on ``clock_column_0_net`` (C23).

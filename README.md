@@ -70,7 +70,7 @@ a failing test. The top's outline at freeze is 492.156 x 327.780 um
 | scan chains | every flop on a chain | 8 tile chains of 1,413 or 1,414 flops and 9 top chains, shifted through on the final netlists of `tile-7` and `top-8` | `make sim-scan`, `runs/simulations.rst` |
 | coverage | 90% of lines and branches | top 100% and 99.87%, tile 100% and 100% | `signoff run --only coverage` |
 | static IR drop | 3% per rail (1% tile, 2% top) | tile 0.47% on each rail; top 3.58% on VDD and 4.13% on VSS with the supply model of the integration notes (missed); the wider grid now in the flow halves the worst drop on a like-for-like analysis at placement, not yet with the sign-off | `signoff run` on `signoff-2n`, `--only ir` on `top-8`; `top-9a` |
-| routing | no violations, DRC and LVS clean | tile: 0 markers after iteration 5 in 18.5 minutes, and the sign-off passes routing, DRC and LVS; top: 7,637 violations, 817 DRC markers and 462 LVS shorts after two full passes (missed); on the committed flow, 123 markers after iteration 6 in 1 h 52 min, 114 of them on the clock trunk's 18 double-width nets | `signoff-3t`; `top-8`; `signoff-3` |
+| routing | no violations, DRC and LVS clean | tile: 0 markers after iteration 5 in 18.5 minutes, and the sign-off passes routing, DRC and LVS; top: 7,637 violations, 817 DRC markers and 462 LVS shorts after two full passes (missed); on the committed flow, 123 markers after iteration 6 in 1 h 52 min, 114 of them on 13 of the clock trunk's 19 double-width nets | `signoff-3t`; `top-8`; `signoff-3` |
 | CI | about 20 minutes | 19.6 minutes on a clean clone (20.8 beside another run) | `ci-2`, `ci-1`, `runs/ci.rst` |
 | make signoff | within 6 hours | not yet run to its end; in `signoff-3` the tile was final after 1 h 1 min and the top reached detailed routing after 1 h 9 min, which took 1 h 52 min (iterations 0 to 2: 34, 41 and 21 minutes) | `signoff-3` |
 
@@ -127,7 +127,7 @@ Open:
   iteration 1, 1,956 of 5,839 markers are M3 shorts against the rails' via
   stacks under the top's 0.312 um M5 straps (`signoff-3`).
   The route ends after iteration 6 with 123 markers, 114 of them `Rect
-  Only` shapes on the 18 trunk nets that carry the trunk's double-width rule
+  Only` shapes on 13 of the 19 trunk nets that carry the trunk's double-width rule
   (C23).
 - The tile's clock (C12): 306.5 ps mean insertion and 51.5 ps skew at SS
   against 300 and 44 ps on the routed wires; the clock stage's estimate is
