@@ -620,3 +620,18 @@ and 13.9 hours, and left 28,779 violations instead of 36,972.
   tap nets and ``clk``); no net carries the tree builder's rule any more;
   6 M3 spacings and 2 shorts between signals and
   the rails; 1 spacing on ``clock_column_0_net`` (C23).
+
+The top's ECO round, final stage and views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's ECO round (282 s, 6 threads) timed the route on its extracted
+wires and the routed tile's views: WNS -72.2 ps (TNS -4.45 ns) at SS and
+hold -31.6 ps at FF. It made no repair, since the route still had 123
+markers (``5_eco: no repair, the route still has 123 markers``), and passed
+the routed database on unchanged. The final stage (493 s) and the GDS merge
+(43 s) followed, and the top was final at 03:36, 3 hours 22 minutes after
+the start. On the final top at SS the clock reaches the top's 19,595
+register pins at 526.3 to 661.4 ps (mean 565.7 ps) and the tiles' registers
+at 584.1 to 632.4 ps with the routed tile's 278.3 ps of insertion; at the
+clock stage, on the tile's clock-stage views, the tiles stood at 535.0 to
+566.6 ps.

@@ -111,7 +111,8 @@ puts "moved $moved clock pins onto the stretches' trees"
 # spaces. The tree's nets keep the default width and spacing: the tree
 # builder's default rule of double spacing on the upper half of its
 # levels made the tile's detailed routing twelve times slower (run
-# ndr-1), and here it covered 1,338 nets (run top-10b).
+# ndr-1), and here it covered 1,320 nets (run top-10b). The trunk keeps its
+# own rule, clock_trunk, above.
 set tree_roots [concat [dict values $stretch_nets] [list [$block findNet pclk]]]
 set tree_nets [concat $tree_roots [gated_nets $tree_roots]]
 puts "building [llength $tree_nets] clock nets"
