@@ -43,17 +43,35 @@ for path in kit_gds:
     print(f"[stream] reading {path}", flush=True)
     layout.read(path)
 
+# The kit's cells, which a block's layout carries copies of
+kit_cells = set()
+for path in kit_gds:
+    kit = pya.Layout()
+    kit.read(path)
+    kit_cells.update(cell.name for cell in kit.each_cell())
+
 # Read each block without its copies of the kit's cells, which are already
-# in the layout
+# in the layout. The block's other cells, its vias, take the block's name as
+# a prefix: a via of the block may share its name with one of the top's
+# and differ from it. In run signoff-3 the tile's VIA_VIA45_1_2_58_58 (M4
+# pad 0.104 x 0.024 um) took the top's (0.116 x 0.096 um) at 9,177 places,
+# and the sign-off found the tile not drawn as in its library.
 for path in gds_in.split():
     print(f"[stream] reading {path}", flush=True)
     block = pya.Layout()
     block.read(path)
     block_top = block.top_cell()
+    renamed = 0
     for cell in block.each_cell():
-        if cell.cell_index() != block_top.cell_index() and layout.has_cell(cell.name) \
-                and not layout.cell(cell.name).is_empty():
-            cell.clear()
+        if cell.cell_index() == block_top.cell_index():
+            continue
+        if cell.name in kit_cells:
+            if layout.has_cell(cell.name) and not layout.cell(cell.name).is_empty():
+                cell.clear()
+        else:
+            cell.name = f"{block_top.name}_{cell.name}"
+            renamed += 1
+    print(f"[stream] {block_top.name}: {renamed} cells of its own renamed with its name", flush=True)
     with tempfile.NamedTemporaryFile(suffix=".gds", delete=False) as handle:
         stripped = handle.name
     block.write(stripped)
