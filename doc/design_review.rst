@@ -215,8 +215,11 @@ it. The state says whether it is fixed, and by which run.
      - The supply model is stated in the integration notes and centred on
        the die. The grid now has 0.312 um M5 straps and 2.0 um M8 and M9
        straps every 10.8 um, which halve the worst drop in a like-for-like
-       analysis at placement. Open until the sign-off's IR check runs on it.
-     - ``signoff run --only ir`` on ``top-8``; run ``top-9a``
+       analysis at placement. On the routed top of ``signoff-3`` the
+       sign-off reads VDD within its share and VSS at 2.14% against 2%, at
+       the gyro table's SRAM in the north-west corner. Open.
+     - ``signoff run --only ir`` on ``top-8``; run ``top-9a``;
+       ``signoff-3u``
    * - C6
      - No timing ECO had run at either level.
      - moderate
@@ -240,9 +243,12 @@ it. The state says whether it is fixed, and by which run.
        outside the scan-enable tree, and 26 tile pins by up to 28 ps.
      - moderate
      - The tile's ECO repairs slew with a 10% margin. The top's global
-       route repairs the scan enable's nets with the same margin. Neither
-       has run yet. Open.
-     - not run
+       route repairs the scan enable's nets with the same margin. The tile
+       passes the sign-off's electrical rules (``signoff-3t``); the top
+       reads 95 pins over at SS, worst 0.408 ns, and its ECO round made no
+       repair, since its route had markers left (``signoff-3u``). Fixed at
+       the tile; open at the top.
+     - runs ``signoff-3t``, ``signoff-3u``
    * - C8
      - The exit lockup latch ``scan_lockup_out_3`` sees 206 ps of clock
        slew on the long wire from its tile's last clock repeater.
@@ -493,4 +499,28 @@ scripts against the records.
        trunk wires on layers without the rule, is to be judged at the
        top's routing.
      - run ``signoff-3`` (the router's last report)
+   * - C24
+     - The sign-off of ``signoff-3``'s top found the tile in the GDS not
+       drawn as in its library, and traced no connection. The GDS merge
+       had given the tile's 9,177 uses of ``VIA_VIA45_1_2_58_58`` the top's
+       via of the same name, whose M4 pad is 0.116 x 0.096 um against the
+       tile's 0.104 x 0.024 um.
+     - serious
+     - The merge renames a block's own cells with the block's name. On the
+       same final top the tile cell then equals the tile's GDS on every
+       layer (KLayout XOR), and the sign-off's LVS traces the layout and
+       finds 1 short, from the router's two rail shorts. Fixed; the flow's
+       own final stage has not yet run with it.
+     - runs ``signoff-3u``, ``lvs-1``
+   * - C25
+     - The sign-off's DRC deck judged 11,645 markers on the top of
+       ``signoff-3`` (330 of 1,650 windows drawn) against ``top-8``'s 817:
+       7,866 M4 widths that are an even multiple of the minimum width,
+       3,162 M4 vertical spacings, 587 M4 bends and a few on M5 and M7.
+     - serious
+     - Open, cause not yet read. Two changes since ``top-8`` put new M4
+       shapes in the spine: the 0.312 um M5 straps' via stacks, whose M4
+       pads are wider than the tile's (C22), and the trunk's double-width
+       rule, whose wires are twice the minimum width (C23).
+     - run ``signoff-3u``
 

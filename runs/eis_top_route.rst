@@ -397,7 +397,7 @@ had not yet computed its inputs' checksum:
   the router's patches. The DEF of ``top-7``'s routed database holds 134,897
   patches in its nets and the DEF of its final database none; the sign-off
   of ``top-7`` found about 35,000 minimum-area misses on M2 to M6;
-- the final stage draws the routed top (``runs/pictures/eis_top_route.png``).
+- the final stage draws the routed top (``runs/pictures/eis_top_route.png``, since replaced by run ``signoff-3``'s).
 
 .. list-table::
    :header-rows: 1

@@ -635,3 +635,83 @@ register pins at 526.3 to 661.4 ps (mean 565.7 ps) and the tiles' registers
 at 584.1 to 632.4 ps with the routed tile's 278.3 ps of insertion; at the
 clock stage, on the tile's clock-stage views, the tiles stood at 535.0 to
 566.6 ps.
+
+The top's sign-off (runs signoff-3u and lvs-1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff-3`` started the top's sign-off at 03:45:20 at the 4 threads of
+commit ``0accf45``, which would have ended after the session's working
+time. So the same sign-off ran by hand at 10 threads from 03:40 on a copy of
+``signoff-3``'s final top and tile in a clone of commit ``f453d77``, with
+the passing tile run ``signoff-3t`` as the tile's sign-off (``signoff run
+signoff/eis_top.toml -j 10 --record --out build/signoff-3u``, run
+``signoff-3u``). ``signoff-3`` itself was stopped at 04:42, inside its own
+top sign-off; its later steps (the own checks of both final layouts and
+``sim-scan``) did not run, and it has no summary. A ``make sim-scan`` started
+by hand in the clone at 03:41 rebuilt the top's synthesis and floorplan
+there, since their stamps were missing, and was stopped at 03:51; the two
+files came out byte for byte equal to ``signoff-3``'s.
+
+What the sign-off read, against ``top-8``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - top-8
+     - signoff-3u
+   * - setup at SS
+     - -64.9 ps, 154 endpoints
+     - -72.2 ps, 159 of 42,200 endpoints (TNS -4.21 ns), ``out_tag[1]``
+       to ``axi_wdata[101]``, launched behind ``u_out_gate`` on a leaf of
+       16 loads
+   * - hold at FF
+     - -24.6 ps, 336 endpoints
+     - -31.6 ps, 565 endpoints, scan links between the combiner's sample
+       registers (-12.4 ps on 10 at SS, -25.2 ps on 68 at TT)
+   * - slew at SS
+     - 181 pins, worst 0.449 ns
+     - 95 pins, worst 0.408 ns
+   * - port skew at SS
+     - 46.8 ps on 1 register
+     - 63.9 ps on 328 of 2,996 port registers
+   * - IR drop
+     - 3.58% VDD, 4.13% VSS
+     - VDD passes, VSS 2.14% at the gyro table's SRAM (2% allowed)
+   * - LVS
+     - 462 shorts
+     - not traced: the tile in the GDS differs from its library (below)
+
+The GDS merge gave the tile the top's via ``VIA_VIA45_1_2_58_58``, which
+has the same name as the tile's and a larger M4 pad (0.116 x 0.096 um
+against 0.104 x 0.024 um), at 9,177 places; a KLayout XOR of the tile cell
+in the top's GDS against the tile's own GDS found only those. The merge now
+renames a block's own cells with the block's name (commit ``c6e1e60``). The
+merge of the fixed script on ``signoff-3``'s final top equals the tile's GDS
+on every layer, and the sign-off's LVS on it (``signoff run --only lvs -j
+2``, run ``lvs-1``) traces the layout and finds 1 short, ``VDD`` to
+``clknet_1_0__leaf_u_combiner.g_tile[1].g_buffer[0].g_lane[4].lane_clk``
+and ``net11016``, the two rail shorts that the router left; 6 of its 7
+items pass.
+
+The top's sign-off ended at 04:49:
+
+.. code-block:: text
+
+   OPEN  routing      4 of 12 items passed, 3760 s
+   OPEN  drc          2 of 9 items passed, 4102 s
+   FAIL  levels       1 of 2 items passed, 0 s
+           fail pending/*: nothing fails under the pending row eis_top:levels: remove the row
+   SIGNOFF FAIL eis_top (not signed off): 20 passed; failed: levels; open: routing, ir, drc, lvs, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The levels check now finds the tile's passing run, so its pending row had
+nothing left to cover and is removed. The routing items read the router's
+123 markers. The DRC deck, on the 330 of 1,650 windows that it drew, judged
+11,645 markers against ``top-8``'s 817: 7,866 of 'M4 vertical width may not
+be an even integer multiple of its minimum width', 3,162 M4 vertical
+spacings, 587 M4 bends, 22 M5 bends, 6 M5 and 2 M7 widths. Their cause has
+not been read yet (design review C25). The run wrote the top's figures to
+``runs/signoff.csv`` (``--record``).
+
+``runs/pictures/eis_top_route.png`` and its small copy in the README are now
+those that the final stage of ``signoff-3`` drew (without the power grid).

@@ -412,10 +412,10 @@ tile's abstract. The tile's ``tile-5`` row gives its extracted figures.
      - ``make_signoff.rst``
    * - signoff-3
      - both levels, ``make signoff`` from an empty ``build/``, commit ``0accf45``
-     - tile final (1 h 1 min from the start), its sign-off failed on two emptied pending rows and the recorded setup figure; top: detailed routing to 123 markers after iteration 6 in 1 h 52 min
-     - tile +7.9 (extracted, after the ECO round); top -43.7 (estimate after global route)
+     - tile final (1 h 1 min from the start), its sign-off failed on two emptied pending rows and the recorded setup figure; top: detailed routing to 123 markers after iteration 6 in 1 h 52 min, ECO round without repair, final at 03:36, views; stopped at 04:42 inside the top's sign-off
+     - tile +7.9 (extracted, after the ECO round); top -72.2 (extracted)
      - tile 0.00
-     - tile 7.8; top -34.6 (estimate)
+     - tile 7.8; top -31.6
      - 0
      - tile 0 markers; top 123 routing markers
      - tile 8,153
@@ -430,3 +430,24 @@ tile's abstract. The tile's ``tile-5`` row gives its extracted figures.
      - 0 (sign-off: routing, DRC and LVS pass)
      - 8,153
      - ``make_signoff.rst``
+   * - signoff-3u
+     - eis_top, ``signoff run -j 10 --record`` on ``signoff-3``'s final top, commit ``f453d77``
+     - ``SIGNOFF FAIL``: 20 passed; open: routing, ir, drc, lvs, slack, clocks, electrical; failed: levels (an emptied pending row)
+     - -72.2
+     - -4.21
+     - -31.6
+     - 0
+     - 123 routing markers; 11,645 DRC markers on 330 windows; LVS not traced (tile drawn unlike its library)
+     - not recorded
+     - ``make_signoff.rst``
+   * - lvs-1
+     - eis_top, ``signoff run --only lvs`` on ``signoff-3``'s final top merged by the fixed stream, commit ``c6e1e60``
+     - LVS: 6 of 7 items pass, 1 short from the router's rail shorts
+     - not run
+     - not run
+     - not run
+     - 0
+     - 1 LVS short
+     - not recorded
+     - ``make_signoff.rst``
+

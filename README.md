@@ -10,8 +10,9 @@ through-bus.
 
 ![eis_top after detailed routing](runs/pictures/eis_top_route_small.png)
 
-The picture shows `eis_top` after two passes of detailed routing (run
-`top-8`), without the power grid: the eight tiles in two rows, the spine
+The picture shows `eis_top` after detailed routing through iteration 6
+(run `signoff-3`, 123 markers left), without the power grid, drawn by the
+final stage: the eight tiles in two rows, the spine
 between them with the 16 cache banks, and the west column with the AXI, APB
 and control logic. The tile of run `signoff-3`, routed clean and signed off, is in
 `runs/pictures/eis_tile_route_signoff3.png`.
@@ -34,16 +35,28 @@ The macro is **not signed off**, and release 1.0 has not been made. Only
   it the tile's detailed routing takes 16 to 19 minutes and 10.5 GB against
   3 hours 18 minutes and 21 GB, and its ECO round runs to its end
   (`ndr-1`, `runs/eis_tile_route.rst`).
-- `eis_top` is not signed off. Its last whole sign-off is that of run
-  `top-8` (commit `ab4bc2d`, `SIGNOFF OPEN`). In `signoff-3` the top built
-  to its global route (setup -43.7 ps and hold -34.6 ps on the estimate) and
-  its detailed routing ran through iteration 6 in 1 hour 52 minutes (16.4 hours
-  of processor time), from 28,779 violations to 123, 114 of them
-  non-rectangular shapes on the clock trunk's double-width wires (C23 in the
-  design review).
+- `eis_top` is not signed off. In `signoff-3` the top built to its global
+  route on the tile's clock-stage views, and its detailed routing ran
+  through iteration 6 in 1 hour 52 minutes (16.4 hours of processor time),
+  from 28,779 violations to 123, 114 of them non-rectangular shapes on the
+  clock trunk's double-width wires (C23 in the design review). Its ECO round
+  made no repair, since markers were left, and the top was final 3 hours 22
+  minutes after the start. Its sign-off, run by hand at 10 threads on that
+  final top (`signoff-3u`), ended in `SIGNOFF FAIL`: 20 checks passed, and
+  routing, IR drop, DRC, LVS, slack, clocks and electrical rules stayed
+  open on their pending rows; it failed only on a pending row that the
+  passing tile had emptied, now removed. Every miss stands in
+  `signoff/pending`.
+- The GDS merge had given the tile in the top's GDS a same-named via of the
+  top's, so that LVS traced nothing; the merge now renames a block's own
+  cells, and LVS on the fixed merge finds 1 short, from the router's two
+  rail shorts (`lvs-1`, C24).
 - `make signoff` has not yet run to its end. `signoff-3` had the tile final
-  after 1 hour 1 minute; it was stopped inside the top's detailed routing at
-  the end of the session's working time (`runs/make_signoff.rst`).
+  after 1 hour 1 minute and the top final after 3 hours 22 minutes, and was
+  stopped at 04:42, 4 hours 28 minutes after its start, inside the top's
+  sign-off, which at the 4 threads of its commit would have ended after the
+  session's working time (`runs/make_signoff.rst`). `make signoff` now
+  gives the top's sign-off, which runs alone, 14 threads.
 
 The RTL is frozen. Later RTL changes need a reason from a report, a review or
 a failing test. The top's outline at freeze is 492.156 x 327.780 um
@@ -54,7 +67,7 @@ a failing test. The top's outline at freeze is 492.156 x 327.780 um
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C, 5% OCV | 0.888 ns | tile, routed, after its ECO round, extracted: WNS +7.9 ps, hold +7.8 ps at FF; the sign-off's slack check passes | `signoff-3`, `signoff-3t` |
-| top timing | 0.888 ns | extracted after two passes of detailed routing: WNS -64.9 ps, hold -24.6 ps; on the committed flow, -43.7 ps and hold -34.6 ps after global route and repair (estimated), led by the late launch of `out_tag` behind its clock gate | `top-8`; `signoff-3` |
+| top timing | 0.888 ns | routed and extracted, no ECO repair: WNS -72.2 ps on 159 endpoints, hold -31.6 ps at FF on 565, led by the late launch of `out_tag` behind its clock gate | `signoff-3u` |
 | throughput | at least 1.272 samples a cycle | 1.309 (`workload` bench run, 200-cycle read latency) | `signoff run --only bench` |
 | tile size | about 25,000 cells | 42,194 cells from synthesis at `CYCLES_PER_SAMPLE` 4, 45,906 routed | `tile-7` |
 | top's own logic | about 16,000 cells | 46,279 from synthesis, 51,553 placed | `top-3` |
@@ -69,10 +82,10 @@ a failing test. The top's outline at freeze is 492.156 x 327.780 um
 | through-bus latency | exactly 2 cycles | 2 cycles, 3,367 words | `make check-latency` |
 | scan chains | every flop on a chain | 8 tile chains of 1,413 or 1,414 flops and 9 top chains, shifted through on the final netlists of `tile-7` and `top-8` | `make sim-scan`, `runs/simulations.rst` |
 | coverage | 90% of lines and branches | top 100% and 99.87%, tile 100% and 100% | `signoff run --only coverage` |
-| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.47% on each rail; top 3.58% on VDD and 4.13% on VSS with the supply model of the integration notes (missed); the wider grid now in the flow halves the worst drop on a like-for-like analysis at placement, not yet with the sign-off | `signoff run` on `signoff-2n`, `--only ir` on `top-8`; `top-9a` |
-| routing | no violations, DRC and LVS clean | tile: 0 markers after iteration 5 in 18.5 minutes, and the sign-off passes routing, DRC and LVS; top: 7,637 violations, 817 DRC markers and 462 LVS shorts after two full passes (missed); on the committed flow, 123 markers after iteration 6 in 1 h 52 min, 114 of them on 13 of the clock trunk's 19 double-width nets | `signoff-3t`; `top-8`; `signoff-3` |
+| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.47% on each rail; top: VDD within its share, VSS 2.14% at the gyro table's SRAM (missed), with the supply model of the integration notes | `signoff run` on `signoff-2n`; `signoff-3u` |
+| routing | no violations, DRC and LVS clean | tile: 0 markers after iteration 5 in 18.5 minutes, and the sign-off passes routing, DRC and LVS; top: 7,637 violations, 817 DRC markers and 462 LVS shorts after two full passes (missed); on the committed flow, 123 markers after iteration 6 in 1 h 52 min, 114 of them on 13 of the clock trunk's 19 double-width nets, and 1 LVS short with the fixed GDS merge | `signoff-3t`; `top-8`; `signoff-3`, `lvs-1` |
 | CI | about 20 minutes | 19.6 minutes on a clean clone (20.8 beside another run) | `ci-2`, `ci-1`, `runs/ci.rst` |
-| make signoff | within 6 hours | not yet run to its end; in `signoff-3` the tile was final after 1 h 1 min and the top reached detailed routing after 1 h 9 min, which took 1 h 52 min (iterations 0 to 2: 34, 41 and 21 minutes) | `signoff-3` |
+| make signoff | within 6 hours | not yet run to its end; in `signoff-3` the tile was final after 1 h 1 min and the top after 3 h 22 min; stopped inside the top's sign-off after 4 h 28 min | `signoff-3` |
 
 `CYCLES_PER_SAMPLE` stays at 4. Values of 5 and 6 shrink the tile to about
 39,800 and 36,700 cells, which is still far above the first estimate, while
@@ -99,6 +112,8 @@ Closed, each at the stage named:
   at the tile; `ndr-1`, `signoff-3`).
 - The tile's leaves are split at 40 um, and its clock slew at TT meets the
   limit (C20; `signoff-3t`).
+- The top's GDS merge keeps each block's own vias, and the tile in the top's
+  GDS equals its own GDS (C24; `lvs-1`).
 - The top's tiles are clocked from the trunk's halves and align within 4 ps
   at SS and 7.4 ps at TT at the clock stage (C15 at SS and TT; `top-10a`).
 - The top builds on the tile's clock-stage views, written by
@@ -133,14 +148,17 @@ Open:
   against 300 and 44 ps on the routed wires; the clock stage's estimate is
   already 303.0 ps.
 - The top's clock (C4): the launch of `out_tag` comes late behind its clock
-  gate on a leaf of 16 loads, and setup misses by 43.7 ps at global route
-  (`signoff-3`); skew at the clock stage misses 44 ps; the tiles stand 12.8
-  to 14.2 ps late at FF (C15).
-- The top's IR drop (C5): the new grid has no sign-off run yet.
-- The top's ECO round and slew misses (C6, C7) wait for a routed top.
+  gate on a leaf of 16 loads, and setup misses by 72.2 ps on the routed top
+  (`signoff-3u`); port skew reads 63.9 ps against 44.4 ps; on the routed
+  tile's views the tiles' registers stand at 584.1 to 632.4 ps against the
+  top's mean of 565.7 ps at SS (C15).
+- The top's IR drop (C5): VSS drops 2.14% against 2% at the gyro table's
+  SRAM (`signoff-3u`).
+- The top's ECO round (C6, C7) makes no repair while the route has markers,
+  so the top's slew, setup and hold misses stand (`signoff-3u`).
 - `make signoff` in one working session (C9): the tile is final in about an
-  hour and the top's routing ends after 3 hours 8 minutes (`signoff-3`); its
-  final stage, views and sign-off follow.
+  hour, the top after 3 hours 22 minutes (`signoff-3`), and the top's
+  sign-off and the own checks follow; no run has yet ended.
 
 ## Using the repository
 
