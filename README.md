@@ -64,6 +64,10 @@ a failing test. The top's outline at freeze is 492.156 x 327.780 um
 
 ## Targets and results
 
+The figures of `signoff-3`, `signoff-3t`, `signoff-3u` and `lvs-1` come from
+the layouts that `make signoff` built on commit `0accf45`; older runs are
+named in the last column.
+
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C, 5% OCV | 0.888 ns | tile, routed, after its ECO round, extracted: WNS +7.9 ps, hold +7.8 ps at FF; the sign-off's slack check passes | `signoff-3`, `signoff-3t` |
@@ -83,7 +87,7 @@ a failing test. The top's outline at freeze is 492.156 x 327.780 um
 | scan chains | every flop on a chain | 8 tile chains of 1,413 or 1,414 flops and 9 top chains, shifted through on the final netlists of `tile-7` and `top-8` | `make sim-scan`, `runs/simulations.rst` |
 | coverage | 90% of lines and branches | top 100% and 99.87%, tile 100% and 100% | `signoff run --only coverage` |
 | static IR drop | 3% per rail (1% tile, 2% top) | tile 0.47% on each rail; top: VDD within its share, VSS 2.14% at the gyro table's SRAM (missed), with the supply model of the integration notes | `signoff run` on `signoff-2n`; `signoff-3u` |
-| routing | no violations, DRC and LVS clean | tile: 0 markers after iteration 5 in 18.5 minutes, and the sign-off passes routing, DRC and LVS; top: 7,637 violations, 817 DRC markers and 462 LVS shorts after two full passes (missed); on the committed flow, 123 markers after iteration 6 in 1 h 52 min, 114 of them on 13 of the clock trunk's 19 double-width nets, and 1 LVS short with the fixed GDS merge | `signoff-3t`; `top-8`; `signoff-3`, `lvs-1` |
+| routing | no violations, DRC and LVS clean | tile: 0 markers after iteration 5 in 18.5 minutes, and the sign-off passes routing, DRC and LVS; top (missed): 123 markers after iteration 6 in 1 h 52 min, 114 of them on 13 of the clock trunk's 19 double-width nets, 11,645 DRC markers led by M4 widths, and 1 LVS short with the fixed GDS merge (`top-8`: 7,637, 817 and 462 shorts) | `signoff-3t`; `signoff-3`, `signoff-3u`, `lvs-1` |
 | CI | about 20 minutes | 19.6 minutes on a clean clone (20.8 beside another run) | `ci-2`, `ci-1`, `runs/ci.rst` |
 | make signoff | within 6 hours | not yet run to its end; in `signoff-3` the tile was final after 1 h 1 min and the top after 3 h 22 min; stopped inside the top's sign-off after 4 h 28 min | `signoff-3` |
 
