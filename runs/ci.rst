@@ -48,3 +48,7 @@ nothing else running on the machine:
    7 passed, 0 failed
 
 It took 19.6 minutes, again set by the two sign-off groups in sequence.
+
+Run ``ci-3``: ``make ci`` on a clean clone of commit ``289d549`` from 04:50
+on 2026-12-27, alone on the machine, passed all 7 steps in 1,172 s (19.5
+minutes).
