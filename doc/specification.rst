@@ -733,8 +733,10 @@ pairs. Every tap lies 437 um of wire from the port, so the four taps arrive
 together without delay cells. The clock stage's notes give about 30 ps at SS
 for a stage of 60 um, nearly all of it in the buffer, so the trunk has five
 stages of up to 142 um. The trunk
-nets and the tiles' branches are routed with twice the width and spacing
-(rule ``clock_trunk``), and clock nets use M4 to M7.
+nets and the tiles' branches are routed at the default width with twice the
+spacing (rule ``clock_trunk``), and clock nets use M4 to M7. The kit's width
+table allows on M4 and M5 only 1, 5, 9 and further steps of 4 times the
+minimum width, so a double width is not drawn.
 
 .. list-table:: Trunk, arrivals at the buffer outputs in run ``top-9c``
    :header-rows: 1

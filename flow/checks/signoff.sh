@@ -8,10 +8,11 @@ rm -f "$out"/*.verdict
 MAKE=${MAKE:-make}
 SIGNOFF=${SIGNOFF:-signoff}
 THREADS=${THREADS:-4}
-# The top's sign-off runs alone at the end, so it takes the whole machine
-# less one core: at 4 threads it took 2 hours 26 minutes in run top-6, and at
-# 10 threads 58 minutes in run top-8
-TOP_SIGNOFF_THREADS=${TOP_SIGNOFF_THREADS:-14}
+# The top's sign-off runs at the end beside the own checks of the final
+# layouts, which take one core each, so it takes the rest of the machine: at
+# 4 threads it took 2 hours 26 minutes in run top-6, and at 10 threads 58
+# minutes in run top-8 and 70 minutes in run signoff-3u
+TOP_SIGNOFF_THREADS=${TOP_SIGNOFF_THREADS:-12}
 start=$SECONDS
 began_at=$(date +%FT%T)
 commit=$(git rev-parse --short HEAD 2> /dev/null || echo unknown)
@@ -106,16 +107,16 @@ level eis_tile "$THREADS"
 step tile-final-checks "$MAKE" tile-final-checks CHECK_PARASITICS=spef
 wait $top_pid
 
-# The top's sign-off reads the tile's, so it follows that run
-level eis_top "$TOP_SIGNOFF_THREADS"
-
-# The project's own checks of both final layouts, with extracted parasitics
+# The top's sign-off reads the tile's, so it follows that run. Beside it,
+# the project's own checks of both final layouts, with extracted
+# parasitics, then a shift of every chain of the final netlists, since the
+# clock tree stage restitches the chains after placement. In run signoff-3
+# they came after the sign-off and were stopped with it.
+level eis_top "$TOP_SIGNOFF_THREADS" &
+top_pid=$!
 for target in check-utilization check-channels check-outline check-slvt check-clocks flat-timing check-views; do
   step "$target" "$MAKE" "$target" CHECK_PARASITICS=spef
 done
-
-# Shift every chain of the final netlists, since the clock tree stage
-# restitches the chains after placement
 step sim-scan "$MAKE" sim-scan SCAN_TILE_NETLIST=build/eis_tile/6_final.v SCAN_TOP_NETLIST=build/eis_top/6_final.v
 wait
 

@@ -57,7 +57,15 @@ legalize_new_cells $placed
 # tap is the same distance from the port, so that the taps arrive together
 # without delay cells. Each buffer drives up to 140 um, since at SS a stage
 # of 60 um took 30 ps, nearly all of it in the buffer.
-create_ndr -name clock_trunk -spacing {*2} -width {*2}
+#
+# The trunk's wires keep their neighbours at twice the spacing, at the
+# default width. The kit's width table allows on M4 and M5 only 1, 5, 9 and
+# further steps of 4 times the minimum width (0.024, 0.12, 0.216 um on M4).
+# In run signoff-3 the double-width rule left 114 of the route's 123
+# markers, all Rect Only shapes on 13 of the trunk's 19 nets, and the
+# sign-off's DRC deck flagged 6 M5 and 2 M7 widths on the trunk's path, at
+# the clk pin and along the centre line (run signoff-3u).
+create_ndr -name clock_trunk -spacing {*2}
 set middle [ord::dbu_to_microns [expr {[[$block getDieArea] yMax] / 2}]]
 set taps [lmap column {0 1 2 3} {stretch_tap $stretches column_$column}]
 lassign $taps tap_0 tap_1 tap_2 tap_3

@@ -40,19 +40,29 @@ set setup_slack [worst_slack -max -corner slow]
 set hold_slack [worst_slack -min -corner fast]
 puts [format "5_eco_start: worst hold slack %.1f ps at the fast corner" $hold_slack]
 
-# Repair only where the extracted timing misses, and only on a clean
-# route. Detailed routing after the repair would rework every marker that
-# the route still has, which takes longer than the route itself.
+# Repair only where the extracted timing or slew misses, and only on a
+# route with few markers left. The ECO's routing works on the regions with
+# markers, those that the route left as well as the repair's: in run
+# signoff-3 the route's own iterations 4 to 6 took 1.6 to 2.8 minutes each
+# on 486 to 123 markers, and the tile's ECO routing cleared 311 in 6
+# minutes (run ndr-1), while with the thousands of markers of runs top-7
+# and top-8 the rework would take longer than the route itself.
+set marker_limit 1000
 set markers 0
 if {[file exists $reports_dir/5_route_drc.rpt]} {
   set file [open $reports_dir/5_route_drc.rpt]
   set markers [regexp -all -line {^violation type} [read $file]]
   close $file
 }
+# Slew at SS: in run signoff-3u the routed top had 95 pins over the limit,
+# worst 0.408 ns against 0.32 ns, on wires that the router lengthened
+# after the global route's repair
+set slew_violations [sta::max_slew_violation_count]
+puts "5_eco_start: $slew_violations pins over their slew limit"
 set repaired 0
-if {$markers} {
-  puts "5_eco: no repair, the route still has $markers markers"
-} elseif {$setup_slack < 0 || $hold_slack < 0} {
+if {$markers > $marker_limit} {
+  puts "5_eco: no repair, the route still has $markers markers (at most $marker_limit)"
+} elseif {$setup_slack < 0 || $hold_slack < 0 || $slew_violations > 0} {
   set repaired 1
   set block [ord::get_db_block]
 
@@ -63,9 +73,9 @@ if {$markers} {
   # stop with DPL-0036 on a buffer that it put over a tile, so its changes
   # are legalized again here with a longer reach.
   global_route -start_incremental
-  set steps {{repair_timing -hold -hold_margin 5 -max_buffer_percent 50}}
+  set steps {repair_design_with_scan_enable {repair_timing -hold -hold_margin 5 -max_buffer_percent 50}}
   if {$setup_slack < 0} {
-    set steps [linsert $steps 0 {repair_timing -setup -skip_pin_swap}]
+    set steps [linsert $steps 1 {repair_timing -setup -skip_pin_swap}]
   }
   foreach step $steps {
     if {[catch $step message] && ![string match *DPL-0036* $message]} {

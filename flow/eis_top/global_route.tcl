@@ -92,14 +92,7 @@ repair_step {repair_timing -hold -hold_margin 5 -max_buffer_percent 50}
 estimate_parasitics -global_routing
 
 # Repair slew and capacitance with a tenth in hand, the scan enable's nets
-# included. The case analysis that holds scan_en at 0 makes them constant,
-# which repair_design passes over, and in run top-8 the clock gates' SE pins
-# that the clock stage had copied and moved reached 0.449 ns at SS.
-proc repair_design_with_scan_enable {} {
-  unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin 10 -cap_margin 10
-  set_case_analysis 0 [get_ports scan_en]
-}
+# included (repair_design_with_scan_enable, in the top's settings)
 repair_step repair_design_with_scan_enable
 repair_step {repair_timing -setup -skip_pin_swap -skip_buffer_removal}
 global_route -end_incremental -congestion_report_file $reports_dir/5_2_congestion.rpt

@@ -44,3 +44,14 @@ proc read_top_timing_views {{corners {slow fast}}} {
   }
 }
 
+
+# Repair slew and capacitance with a tenth in hand, the scan enable's nets
+# included. The case analysis that holds scan_en at 0 makes them constant,
+# which repair_design passes over, and in run top-8 the clock gates' SE pins
+# that the clock stage had copied and moved reached 0.449 ns at SS. Used by
+# the global route's repair and the ECO round.
+proc repair_design_with_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports scan_en]
+}
