@@ -494,10 +494,12 @@ scripts against the records.
      - serious
      - Open. The shapes that a double-width wire makes with its vias and
        pins are not rectangles, which the rule on those layers forbids.
-       Whether the sign-off's DRC deck flags them is read from the top's
-       sign-off. A trunk rule of default width and double spacing, or
-       trunk wires on layers without the rule, is to be judged at the
-       top's routing.
+       The kit's width table allows on M4 and M5 only 1, 5, 9 and further
+       steps of 4 times the minimum width, so a double width cannot be drawn
+       there, and the sign-off's DRC deck flagged 6 M5 and 2 M7 widths on the
+       trunk's path (run ``signoff-3u``). The trunk's rule is now double
+       spacing at the default width (commit ``8ecfcfa``), to be judged at
+       the top's routing in the next ``make signoff``.
      - run ``signoff-3`` (the router's last report)
    * - C24
      - The sign-off of ``signoff-3``'s top found the tile in the GDS not
@@ -518,9 +520,16 @@ scripts against the records.
        7,866 M4 widths that are an even multiple of the minimum width,
        3,162 M4 vertical spacings, 587 M4 bends and a few on M5 and M7.
      - serious
-     - Open, cause not yet read. Two changes since ``top-8`` put new M4
-       shapes in the spine: the 0.312 um M5 straps' via stacks, whose M4
-       pads are wider than the tile's (C22), and the trunk's double-width
-       rule, whose wires are twice the minimum width (C23).
-     - run ``signoff-3u``
+     - Cause read from the deck's marker list: 7,817 of the 7,866 M4
+       widths, all 3,162 M4 spacings and 567 of the 587 M4 bends lie in
+       the two tile rows (y up to 119.88 um or from 207.9 um), where the top
+       draws no M4 of its own, and each of those width markers is a 0.096 um
+       edge, the height of the top's ``VIA_VIA45_1_2_58_58`` pad that the
+       GDS merge gave the tile (C24); the tile's own sign-off passes DRC. The
+       other 49 M4 widths are 0.048 um edges in the spine, twice M4's
+       minimum width, and the 6 M5 and 2 M7 widths lie on the trunk's path
+       at the ``clk`` pin and along the centre line (C23). Both causes are fixed in the flow
+       (commits ``c6e1e60`` and ``8ecfcfa``); the DRC deck has not yet run
+       on a top built with both.
+     - run ``signoff-3u`` (the deck's marker list)
 

@@ -10,6 +10,9 @@ read_top_timing_views
 read_db $build_dir/5_route.odb
 set ::clock_tree_built 1
 read_constraints $sdc_file func
+# Layer resistance and capacitance, which the slew repair needs for the
+# length of wire that a buffer drives; timing uses the extracted wires
+set_wire_parasitics
 set_dont_use $dont_use_cells
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 set signal_layers [join $route_layers -]
