@@ -4,7 +4,8 @@ TOP_DESIGN ?= designs/eis_top.json
 TOP := build/eis_top
 
 # Every OpenROAD step of the top runs on the same 6 threads, and detailed
-# routing on 10, so that a rerun repeats its result
+# routing and the ECO round, whose routing works over the whole die, on 10,
+# so that a rerun repeats its result
 TOP_THREADS := 6
 TOP_ROUTE_THREADS := 10
 
@@ -101,7 +102,7 @@ $(TOP)/5_eco.sum: $(top_views) FORCE
 
 $(TOP)/5_eco.odb: $(TOP)/5_route.odb $(TOP)/5_eco.sum
 	@$(run) eis_top/5_eco $(TOP)/logs/5_eco.log \
-	  env $(top_flow_env) $(openroad_run) flow/eis_top/eco.tcl
+	  env $(top_flow_env) THREADS=$(TOP_ROUTE_THREADS) $(openroad_run) flow/eis_top/eco.tcl
 
 top_sram_lefs := $(foreach name,fakeram_256x64 fakeram7_128x64,$(FLOW_HOME)/platforms/asap7/lef/$(name).lef)
 
