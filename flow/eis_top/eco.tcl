@@ -95,7 +95,11 @@ if {$markers > $marker_limit} {
   lassign [remove_wires_of $changed] nets removed
   puts "ECO: [llength $changed] new, moved or resized cells, $nets nets on them, $removed wires removed for rerouting"
   global_route -end_incremental -congestion_report_file $reports_dir/5_eco_congestion.rpt
-  route_change 3 -output_drc $reports_dir/5_eco_drc.rpt -droute_end_iter 20 -verbose 1
+  # The router can stop on DRT-1231 at a locked cell whose net the repair
+  # changed; route_change then drops that cell's wires and starts again.
+  # In trial eco-5 on signoff-3's route it stopped once, at a flop's SE
+  # pin after the scan enable's repair, so the top allows five attempts.
+  route_change 5 -output_drc $reports_dir/5_eco_drc.rpt -droute_end_iter 20 -verbose 1
   if {![design_is_routed]} {
     error "some nets are not routed after the ECO"
   }
