@@ -8,16 +8,24 @@ the west edge to the east edge. Inside, eight ``eis_tile`` partitions sit in
 two rows along the north and south edges, with their pins facing a central
 spine that holds the 17 SRAMs and the top's logic.
 
-The macro is not signed off. The views on this page come from run top-8,
-built on the tile of run tile-7, and its sign-off ended in ``SIGNOFF OPEN``.
-The tile alone has since signed off (``SIGNOFF PASS``, run signoff-3t on the
-tile of ``make signoff`` run signoff-3); no top has yet been routed, timed
-and signed off on that tile, so the macro's figures below still come from
-top-8.
-Inside the macro, setup misses by 64.9 ps at SS and hold by 24.6 ps at FF,
-the layout has 817 DRC markers and 462 LVS shorts, and the clock tree misses
-its insertion and skew targets. The misses that reach the ports are listed
-under Port timing.
+The macro is not signed off. The views on this page come from ``make
+signoff`` run signoff-3, in which the top was built on the tile of the same
+run, without ECO repair. That run was stopped inside the top's sign-off,
+so ``make signoff`` has not yet run end to end. The sign-off was then run by
+itself on those layouts. The tile passed (``SIGNOFF PASS``, run signoff-3t),
+and the top failed (``SIGNOFF FAIL``, run signoff-3u).
+In signoff-3u, setup inside the macro misses by 72.2 ps at SS and hold by
+31.6 ps at FF. The DRC deck, run on 330 of the die's 1,650 windows, finds
+11,645 markers in rules that stock blocks do not break. The route has 123
+markers with 2 shorts to ``VDD``, and LVS was not traced because the tile's
+cell in the GDS differs from its library.
+The clock tree misses its insertion and skew targets. The misses that reach
+the ports are listed under Port timing.
+
+The clock, port, scan, view and grid figures on this page were measured
+with ``make integration-figures`` on the hand-off views and the final DEF of
+signoff-3. The IR and power figures come from the reports of signoff-3u and
+signoff-3t.
 
 Outline and pins
 ----------------
@@ -115,10 +123,9 @@ bit order, so each bit leaves the east edge at most 0.816 um south of the
 height at which it enters on the west edge.
 
 These figures were read from the floorplan database of run top-9a, in which
-``flow/eis_top/pins.tcl`` placed all 1,333 signal pins. The views under
-Hand-off views come from run top-8, whose pins ``place_pins`` put on M4 and
-M6 at other positions, so take the pin positions from this table and not
-from that LEF.
+``flow/eis_top/pins.tcl`` placed all 1,333 signal pins. The LEF of run
+signoff-3 holds the same 1,333 pins, all on M4, and the ends of its bands
+lie at the positions in the table.
 
 The abstract obstructs M1 to M9 and the threshold-voltage layers over the
 whole outline, so you can route nothing across the macro. The macro routes
@@ -139,80 +146,92 @@ Insertion delay
 ~~~~~~~~~~~~~~~
 
 The table gives the arrival of the rising clock edge after the port, on the
-extracted wires of run top-8 with the tiles of run tile-7. Each arrival is
-the midpoint of the early and the late arrival under the 5% derates. The
-means are those of ``make check-clocks`` and of the sign-off on top-8, taken
-over the top's 19,608 register clock pins, the 16 lockup latches included.
-The ranges were measured with ``sta`` on the hand-off netlist and SPEF of
-top-8 and the Liberty views of tile-7, and agree with those means to 0.1 ps.
-The tiles' registers are counted as each tile's ``clk`` pin plus the tile's
-insertion from its tree's root (229.6, 175.1 and 145.7 ps at SS, TT and FF in
-tile-7). Within a tile the registers spread over 41.2, 32.4 and 30.8 ps.
+extracted wires of run signoff-3. Each arrival is the midpoint of the early
+and the late arrival under the 5% derates of ``eis_top.sdc``. The figures
+were measured with ``sta`` on the top's hand-off netlist, SPEF and
+constraints, with the tile's Liberty views in place of the tiles. The means
+agree with the clock figures of the sign-off signoff-3u to 0.1 ps.
 
-.. list-table:: Clock arrival after the port, run top-8 (ps)
+A tile's registers are counted as the arrival at its ``clk`` pin plus the
+tile's own insertion from the root of its tree. That insertion is the mean
+arrival at the tile's 11,306 flops less the arrival at the first cell on
+its ``clk`` net, both measured with ``sta`` on the tile's hand-off netlist,
+SPEF and ``eis_tile.sdc``. It is 246.3, 187.1 and 155.7 ps at SS, TT and FF,
+and the short wire from the pin to the root is left out. Within a tile the
+registers spread over 51.5, 38.9 and 31.8 ps.
+
+.. list-table:: Clock arrival after the port, run signoff-3 (ps)
    :header-rows: 1
 
    * - clock pins
      - SS
      - TT
      - FF
-   * - ``clk``, mean over the top's registers
-     - 558.5
-     - 420.8
-     - 344.0
-   * - ``clk``, the top's 19,592 flops
-     - 503.3 to 666.0
-     - 378.0 to 486.7
-     - 308.3 to 389.2
-   * - ``clk``, spread of those flops (of 96% of them)
-     - 162.7 (76.2)
-     - 108.7 (63.5)
-     - 80.9 (57.7)
+   * - ``clk``, mean over the top's 19,611 registers
+     - 524.5
+     - 406.2
+     - 339.2
+   * - ``clk``, the top's 19,595 flops
+     - 490.5 to 609.5
+     - 376.3 to 476.3
+     - 311.6 to 401.6
+   * - ``clk``, spread of those flops (of the middle 96%)
+     - 119.0 (83.7)
+     - 100.1 (60.2)
+     - 90.0 (53.0)
    * - ``clk``, the 8 tiles' ``clk`` pins
-     - 296.5 to 354.4
-     - 221.7 to 270.1
-     - 179.5 to 235.4
+     - 286.2 to 330.9
+     - 238.1 to 275.0
+     - 210.7 to 242.7
    * - ``clk``, the tiles' registers, mean of each tile
-     - 526.1 to 584.0
-     - 396.8 to 445.2
-     - 325.2 to 381.1
+     - 532.5 to 577.2
+     - 425.2 to 462.1
+     - 366.4 to 398.4
+   * - ``clk``, the tiles' registers, all
+     - 514.2 to 610.4
+     - 410.2 to 486.1
+     - 353.7 to 417.5
    * - ``clk``, the 16 lockup latches
-     - 296.5 to 465.8
-     - 221.7 to 355.3
-     - 179.5 to 293.7
+     - 334.6 to 430.8
+     - 274.4 to 341.2
+     - 238.6 to 289.6
    * - ``clk``, the 17 SRAM clock pins (estimate)
-     - 498.2 to 553.0
-     - 381.7 to 417.2
-     - 316.3 to 343.1
+     - 424.8 to 506.2
+     - 333.9 to 404.2
+     - 281.5 to 344.8
    * - ``pclk``, mean over its 84 registers
-     - 132.9
-     - 94.9
-     - 74.2
+     - 127.2
+     - 91.0
+     - 70.9
    * - ``pclk``, the 84 registers
-     - 61.0 to 142.7
-     - 43.6 to 101.9
-     - 34.0 to 79.7
+     - 54.8 to 138.1
+     - 39.2 to 99.1
+     - 30.4 to 77.6
+
+The 19,611 registers of the first row are the top's flops and its 16
+lockup latches. The SRAM arrivals are estimates, because the SRAMs' clock
+pin load comes from their typical-only Liberty model.
 
 Balance your tree so that your registers that exchange data with the macro
 are clocked one mean insertion after the macro's clock pin. Treat ``clk`` as
-a sink with 558.5 ps at SS, 420.8 ps at TT and 344.0 ps at FF, and ``pclk``
-with 132.9, 94.9 and 74.2 ps. The port budgets count from a register
+a sink with 524.5 ps at SS, 406.2 ps at TT and 339.2 ps at FF, and ``pclk``
+with 127.2, 91.0 and 70.9 ps. The port budgets count from a register
 clocked at about these means. The Liberty views time each port from its
 clock pin with the insertion included, so a timing run of the SoC with them
 needs no latency setting for the macro.
-Of the insertion at SS, 205.4 ps lie between the ``clk`` pin and the root of
-the top's tree, across three repeaters from the west edge to the die's
-centre.
+Of the insertion at SS, 150.9 ps lie between the ``clk`` pin and the output
+of the trunk's third repeater (``clock_centre``) at the die's centre.
 
 The tree misses the specification's targets at SS. Its mean insertion is
-558.5 ps against 500 ps and its skew 369.5 ps against 44 ps, led by the
-lockup latches, which are clocked from other branches on purpose.
-Of the 24 tile alignments at the three corners, 11 lie within 10 ps of the
-top's mean, and the worst is 37.2 ps (``u_tile_3`` at FF). The sign-off's
-skew check of the 3,002 port registers passes at TT and FF and misses at SS
-by 2.4 ps on one register (``u_axi.axi_error``, 46.8 ps against 44.4 ps). Two
-clock pins miss the clock slew limit, the worst ``scan_lockup_out_3/CLK``
-with 206.4 ps against 60 ps at TT.
+524.5 ps against 500 ps. Its skew is 119.0 ps over the flops and 274.8 ps
+with the lockup latches, against 44 ps. The lockup latches are clocked from
+other branches on purpose. Every tile is clocked later than the top's
+flops. Of the 24 tile alignments at the three corners, 1 lies within 10 ps
+of the mean of the top's flops, and the worst is 59.2 ps (``u_tile_3`` at
+FF). The sign-off's skew check of the 2,996 port registers passes at TT and
+FF and misses at SS on 328 registers, the worst ``u_axi.axi_wdata[133]``
+with 63.9 ps against 44.4 ps. At TT, where the sign-off reads the clock
+slew, every clock pin meets the limit, the worst with 55.4 ps against 60 ps.
 
 Clock gating and test enable
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -244,7 +263,7 @@ broadcast ends.
 The constraints bound each path between the clocks to one ``clk`` period
 (888 ps) with no hold check, and the held address and data to 1,332 ps. The
 crossing lies wholly inside the macro, so you need no constraint of your own
-for it. The sign-off's crossing check passes on top-8.
+for it. The sign-off's crossing check passes on top-8 and on signoff-3u.
 
 Resets
 ------
@@ -300,10 +319,10 @@ the round robin between tiles take up to about 58 of them (Lignite-EIS
 specification, section Throughput and sizes). With a NoC that answers each
 read 200 cycles after its address handshake and never stalls, the bench's
 ``workload`` run gives 1.309 samples a cycle against the 1.272 required
-(sign-off of run top-8). A longer latency slows the engine down but does not
-change its output. The ``farfill`` run holds back a tile's read data, and the
-``awstall`` run holds ``axi_awready`` low for 1,200 cycles, and both pass in
-the same sign-off.
+(sign-off runs top-8 and signoff-3u). A longer latency slows the engine down
+but does not change its output. The ``farfill`` run holds back a tile's read
+data, and the ``awstall`` run holds ``axi_awready`` low for 1,200 cycles, and
+both pass in the same sign-offs.
 
 Place every source plane, the gyro table and the output plane on 32-byte
 boundaries, with row strides that are multiples of 32 bytes.
@@ -364,54 +383,61 @@ constant in each mode (see Scan).
 
 The table below gives the worst slack at each interface in ``func``, with
 setup at SS and hold at FF, where each is worst. It was measured with
-``sta`` on the hand-off views of run top-8 (netlist, SPEF, ``eis_top.sdc``
-and the tile's Liberty). The port delays were counted from the mean arrival
-at each corner, with the reference registers that the sign-off uses in place
-of those in ``eis_top.sdc`` (see Hand-off views). The output figures agree
-with the sign-off's output items on top-8.
+``sta`` on the hand-off views of run signoff-3 (netlist, SPEF and the tile's
+Liberty), with ``eis_top.sdc`` as written. That file counts the port delays
+from the clock arrival at two reference registers, and not from the mean
+arrival itself (see Hand-off views). The ``clk`` register lies +0.1, -2.7
+and -3.6 ps from the mean arrival at SS, TT and FF, and the ``pclk`` register
++6.0, +3.8 and +2.6 ps. The slack of a ``clk`` input in the table is
+therefore that much worse for setup, and that much better for hold, than it
+would be from the mean arrival itself, and that of an output the other way
+round. Under the derates, ``sta`` takes the reference register's late
+arrival for setup and its early arrival for hold, with no pessimism removed
+against the capturing register, and the table keeps this.
 
-.. list-table:: Port slack in func, run top-8 (ps)
+.. list-table:: Port slack in func, run signoff-3 (ps)
    :header-rows: 1
 
    * - ports
      - setup at SS
      - hold at FF
    * - AXI inputs
-     - -5.4 (``axi_rvalid`` into a read FIFO clock gate)
-     - -14.1 (``axi_rdata[220]``)
+     - -11.9 (``axi_rvalid`` into a read entry's clock gate)
+     - -19.6 (``axi_rdata[84]``)
    * - AXI outputs
-     - 60.7
-     - 45.7
-   * - ``isp_*``
+     - 142.0
      - 39.4
-     - 15.4
+   * - ``isp_*``
+     - 59.2
+     - -15.2 (``isp_data[102]``)
    * - ``enc_*``
-     - 18.6
-     - 105.8
+     - 22.2
+     - 91.0
    * - APB inputs and ``presetn``
-     - 2,085.7
-     - 7.4
+     - 2,107.1
+     - 6.0
    * - APB outputs
-     - 2,273.7
-     - 21.9
+     - 2,308.7
+     - 14.2
    * - ``rst_n``
-     - 209.2
-     - 19.9
+     - 225.8
+     - 15.9
    * - ``irq``
-     - 238.9
-     - 118.5
+     - 330.4
+     - 76.4
    * - ``scan_in``
-     - 206.5
-     - -8.4
+     - 186.0
+     - -0.2 (``scan_in[3]``)
    * - ``scan_out``
      - 288.5
-     - 69.3
+     - 68.7
 
-Until the macro is repaired, give ``axi_rvalid`` no more than 354 ps outside
-the macro, and hold the AXI inputs for 15 ps and ``scan_in`` for 9 ps after
-the mean arrival at FF. Every output meets its budget at SS, TT and FF in
-both modes in the sign-off of top-8. The inputs in ``shift`` were not
-measured port by port.
+Until the macro is repaired, give ``axi_rvalid`` no more than 348 ps outside
+the macro at SS. At FF hold the AXI inputs for 20 ps, the ``isp_*`` inputs
+for 16 ps and ``scan_in`` for 1 ps after the clock arrives at the reference
+register. The output figures agree with the output items of signoff-3u, in
+which every output meets its budget at SS, TT and FF in both modes. The
+inputs in ``shift`` were not measured port by port.
 
 Scan
 ----
@@ -425,7 +451,7 @@ latch is clocked from the launching side and holds its data for half a
 period across the skew between the top's tree and the tile's. Chain 8 holds
 the ``pclk`` flops of the APB slave.
 
-.. list-table:: Scan chains, runs top-8 and tile-7
+.. list-table:: Scan chains, run signoff-3
    :header-rows: 1
 
    * - chains
@@ -435,9 +461,9 @@ the ``pclk`` flops of the APB slave.
      - from ``scan_in`` to ``scan_out``
    * - 0 to 7
      - ``clk``
-     - 13,755 (2,448 of the top, 11,307 of the tile)
+     - 13,755 or 13,756 (2,449 or 2,450 of the top, 11,306 of the tile)
      - 2
-     - inverting
+     - inverting in chains 0 and 4 to 7, not inverting in chains 1 to 3
    * - 8
      - ``pclk``
      - 84
@@ -445,20 +471,22 @@ the ``pclk`` flops of the APB slave.
      - not inverting
 
 The scan flops have an inverting output, and the last column gives the
-polarity of the whole chain. ``make sim-scan`` traced each chain of the final
-netlists of top-8 and tile-7, found all 110,124 scan flops on a chain and
-shifted a pseudo-random pattern through them in 14,075 cycles with
-``scan_en`` at 1.
+polarity of the whole chain. Chains 1 to 3 hold 13,756 flops. The tile's
+eight chains hold 1,413 or 1,414 flops each. ``make integration-figures``
+traced each chain of the hand-off netlists of signoff-3, with the same
+trace as ``make sim-scan``, and found all 110,127 scan flops on a chain and
+no flop without scan. The shift itself was not simulated on signoff-3.
+``make sim-scan`` last shifted a pseudo-random pattern through every chain
+on the final netlists of runs top-8 and tile-7.
 
-Shift both clocks at 100 MHz with ``scan_en`` at 1. A full load takes 13,755
-shift cycles, 137.6 us. The constraints have no separate capture mode. In the
-sign-off of top-8, setup in ``shift`` meets with 562.4 ps at SS, and the hold
-misses of ``func`` remain (-24.6 ps at FF on 336 endpoints, the worst at a
-scan input). The change of ``scan_en`` between shift and capture is not
-timed, and the time that it needs to settle has not been measured. Allow for
-a slow net, because 181 pins of the macro miss the slew limit at SS, led by
-the ``SE`` pins of the cache columns' fill clock gates
-(``g_column[3].u_east.u_fill_gate`` at 449 ps against 320 ps).
+Shift both clocks at 100 MHz with ``scan_en`` at 1. A full load takes 13,756
+shift cycles, 137.6 us. The constraints have no separate capture mode. In
+signoff-3u, setup in ``shift`` meets with 646.6 ps at SS, and the hold
+misses of ``func`` remain (-31.6 ps at FF on 565 endpoints, the worst at a
+flop's scan input). The change of ``scan_en`` between shift and capture is not
+timed, and the time that it needs to settle has not been measured. Allow
+for a slow net, because 95 pins of the macro miss the slew limit at SS in
+signoff-3u (the worst ``wire3468/A`` with 408 ps against 320 ps).
 
 Hand-off views
 --------------
@@ -467,8 +495,9 @@ Hand-off views
 from the final database of ``make top-final``, in one OpenROAD session per
 corner. The top is built, timed and streamed on the tile's views in
 ``build/eis_tile/views``, which ``make tile-views`` writes. ``make signoff``
-rebuilds both levels and runs the sign-off, but has not yet run end to end.
-The files of run top-8 are listed below.
+rebuilds both levels and runs the sign-off. Its run signoff-3 built both
+levels and their views and was stopped inside the top's sign-off. The
+files of that run are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -477,7 +506,7 @@ The files of run top-8 are listed below.
      - content
      - use
    * - ``eis_top.gds``
-     - layout with the tile's GDS of tile-7 merged, 220 cells
+     - layout with the tile's GDS of signoff-3 merged, 216 cells
      - chip assembly
    * - ``eis_top.lef``
      - abstract, written at SS
@@ -485,7 +514,10 @@ The files of run top-8 are listed below.
    * - ``eis_top.v``
      - netlist, with ``eis_tile``, ``fakeram_256x64`` and
        ``fakeram7_128x64`` as cells
-     - LVS, gate-level simulation and flat timing
+     - gate-level simulation and flat timing
+   * - ``eis_top.pg.v``
+     - netlist with supply pins, physical cells included
+     - LVS and power-aware simulation
    * - ``eis_top_slow.lib``, ``eis_top_typical.lib``, ``eis_top_fast.lib``
      - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
        (0.77 V, 0 C)
@@ -497,9 +529,12 @@ The files of run top-8 are listed below.
    * - ``eis_top.sdc``
      - the ``func`` constraints as the timer read them
      - timing of the macro alone
+   * - ``eis_top.shift.sdc``
+     - the ``shift`` constraints, with every value resolved
+     - timing of the macro alone in scan shift
    * - ``build/eis_tile/views/``
      - the tile's GDS, LEF, netlist, SDC, and Liberty and SPEF for each
-       corner, from tile-7
+       corner, from signoff-3
      - flat timing and simulation below the top's netlist
 
 Note the following about these files:
@@ -508,34 +543,30 @@ Note the following about these files:
   for them. Their LEF and typical-only Liberty come from the kit, and their
   simulation models are ``rtl/sim/fakeram_256x64.sv`` and
   ``rtl/sim/fakeram7_128x64.sv``.
+- In signoff-3u the sign-off found the tile's cell in ``eis_top.gds`` drawn
+  differently from the tile's library, and did not trace LVS for that
+  reason. Treat the merged GDS as unchecked until a sign-off passes on it.
 - The kit's extraction rules hold one RC corner, so the three SPEF files
   carry the same parasitics and differ only in their header. The corners
   differ in cell delay alone.
-- The views of run top-8 hold no ``shift`` SDC and no netlist with supply
-  pins. ``make top-views`` now also writes ``eis_top.shift.sdc``, with every
-  value resolved, and ``eis_top.pg.v``, but no final top has been built
-  with it yet.
 - ``eis_top.sdc`` counts the port delays from the clock pins of
-  ``u_combiner.u_address.work_row[10]`` and
-  ``u_control.u_apb_slave.apb_rdata[0]``, which the view script picks
-  before it extracts the parasitics. On the extracted wires the ``clk``
-  register is clocked 23.7, 15.3 and 11.0 ps after the mean at SS, TT and
-  FF. A run with this file therefore reads the setup of the ``clk`` inputs
-  worse and their hold better than the sign-off by these amounts, and the
-  outputs the other way round (``axi_rvalid`` at -29.2 ps instead of -5.4 ps
-  at SS). The ``pclk`` register lies within 0.5 ps of the one that the
-  sign-off uses.
+  ``u_axi.g_r_entry[4].data_q[21]$_DFF_P_`` (``clk``) and
+  ``u_control.u_apb_slave.apb_rdata[12]$_SDFF_PP0_`` (``pclk``), which the
+  view script picks before it extracts the parasitics. On the extracted
+  wires the ``clk`` register is clocked +0.1, -2.7 and -3.6 ps from the mean
+  arrival at SS, TT and FF, and the ``pclk`` register +6.0, +3.8 and
+  +2.6 ps. The port slack under Port timing is counted from these
+  registers.
 - The Liberty views give a ``min_clock_tree_path`` and
-  ``max_clock_tree_path`` for ``clk`` of 291.8 and 677.1 ps at SS, 218.6 and
-  494.4 ps at TT, and 177.2 and 237.3 ps at FF. The maximum at FF lies far
-  below the latest register (389.2 ps), which sits in a tile.
-  ``write_timing_model`` picks that register but writes only the arrival at
-  the tile's clock pin, without the tile's own tree, and no setting changes
-  this. Balance your tree on the table under Insertion delay.
-- The netlist still holds 222,276 ``FILLER_ASAP7_75t_L`` and 8,753
-  ``FILLERxp5_ASAP7_75t_L`` instances, because the view script removes only
-  the RVT filler and tap cells. They have no function, and a timer reads them
-  as black boxes with a warning.
+  ``max_clock_tree_path`` for ``clk`` of 316.2 and 614.0 ps at SS, 261.5
+  and 269.5 ps at TT, and 228.8 and 239.3 ps at FF (rising edge). At TT and
+  FF both lie among the tiles' ``clk`` pins and far below the latest
+  register (486.1 and 417.5 ps), which sits in a tile.
+  ``write_timing_model`` takes a tile's clock pin for a register and writes
+  only the arrival at that pin, without the tile's own tree, and no setting
+  changes this. Balance your tree on the table under Insertion delay.
+- ``eis_top.v`` holds no filler, tap or decap cell, because the view script
+  leaves out every cell without a signal pin. ``eis_top.pg.v`` keeps them.
 
 Power
 -----
@@ -560,9 +591,9 @@ strap centres, measured from the die's lower-left corner.
      - 30 at y = 8.1 to 321.3 um
      - 31 at y = 2.7 to 326.7 um
 
-The table gives the grid that ``flow/eis_top/pdn.tcl`` now builds, read from
-the floorplan of run ``top-9a``. The views of run ``top-8`` still carry the
-older grid of 1.6 um straps 21.6 um apart on each rail.
+The table gives the grid that ``flow/eis_top/pdn.tcl`` builds, read from the
+final DEF of run signoff-3. The floorplan of run top-9a had the same
+straps.
 
 You must feed the macro from above, through V9 onto its M9 straps. The
 abstract gives the supply pins only as the ends of the M8 straps at the west
@@ -595,8 +626,8 @@ outer pads lie 29.7 um (``VDD``) from the west edge, 25.1 um (``VSS``) from
 the east edge and 23.49 um from the north and south edges. The feed list of
 the sign-off configuration is generated from the top's database by
 ``flow/eis_top/supply_model.py``, which fails when a feed point misses its
-own rail's M9 strap. The top's IR figures below were read with the older
-grid and a feed list of the same array on it.
+own rail's M9 strap. The top's IR figures below were read with this grid
+and this feed list, 616 feed points on each rail, in run signoff-3u.
 
 IR budget
 ~~~~~~~~~
@@ -625,10 +656,12 @@ The two shares take the whole 3%, so none of it is left for the SoC grid.
 Any drop in your grid, bumps and package up to the feed points comes on top
 of the macro's 3% and must fit in the SoC's own supply budget.
 
-The top does not meet its share yet. With the same pad array on its older
-grid, the top of run top-8 drops 3.58% on ``VDD`` and 4.13% on ``VSS``, both at the gyro table's
-SRAM in the north-west corner, and the spine's SRAMs reach 2.1 to 2.8%. The
-tile of run tile-7 drops 0.53% on ``VDD`` and 0.50% on ``VSS``.
+The top does not meet its share yet. In run signoff-3u it drops 1.60% on
+``VDD`` (11.2 mV, at ``u_tile_7``), within its share, and 2.14% on ``VSS``
+(15.0 mV, at the gyro table's SRAM ``u_control.u_attitude.u_table.u_ram`` in
+the north-west corner), over it. The tile of run signoff-3 drops 0.47% on
+``VDD`` and 0.48% on ``VSS`` in run signoff-3t. These figures are estimates,
+because they rest on the assumed SRAM power below.
 
 Power figures
 ~~~~~~~~~~~~~
@@ -636,7 +669,8 @@ Power figures
 The analysis draws the power of the workload run at the typical corner. The
 SRAMs are assumed at 4 mW for each 256x64 bank and 2 mW for the 128x64 gyro
 table. The sign-off adds these figures to the power of the SRAMs' Liberty
-models, about 3.2 mW each in run top-8, so the analysis draws 7.2 mW for each
-bank and 5.2 mW for the gyro table. The SRAM models are abstract, so these
-figures are estimates. Each tile counts with the 25.68 mW of its own run
-(tile-7), and the whole macro draws 350.4 mW in run top-8.
+models, on average 3.17 mW each in run signoff-3u, so the analysis draws
+about 7.2 mW for each bank and 5.2 mW for the gyro table. The SRAM models
+are abstract, so these figures are estimates. Each tile counts with the
+25.17 mW of its own sign-off (signoff-3t), and the whole macro draws
+347.0 mW in run signoff-3u, also an estimate.

@@ -566,3 +566,52 @@ was stopped before its first report. The spine cannot take the top's M2
 and M3 wiring with the room that the tile leaves for pin access, so the
 top's markers are to be cut at their cause, the demand on M2 and M3, and
 not by the derating alone; that cause is not yet found.
+
+Run eco-5
+---------
+
+Run ``eco-5`` tried the top's ECO round of commit ``66eca09`` on
+``signoff-3``'s routed top (its ``5_route.odb`` and SPEF, with the routed
+tile's views), at 4 threads from 05:41, beside the tile's stages of
+``signoff-4``. Its route still had 123 markers, which the new limit of
+1,000 lets through to the repair. A first try at 05:34 stopped on
+``RSZ-0089``: the slew repair needs the layers' resistance to size a
+buffer's wire, and the top's ECO had not set it (fixed in ``66eca09``).
+
+.. code-block:: text
+
+   5_eco_start: WNS -72.2 ps, TNS -4446.8 ps at the slow corner
+   5_eco_start: worst hold slack -31.6 ps at the fast corner
+   5_eco_start: 95 pins over their slew limit
+   [INFO RSZ-0034] Found 93 slew violations.
+   [INFO RSZ-0038] Inserted 147 buffers in 91 nets.
+       final |       0 |      98 |        1 |      1 |     0 |    +0.0% |   -5.191 | ...
+   [INFO RSZ-0046] Found 1104 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1406 hold buffers.
+   ECO: 1590 new, moved or resized cells, 3057 nets on them, 1502 wires removed for rerouting
+   [ERROR DRT-1231] Pin u_port_5.g_slot\[1\].data_q\[21\]$_DFF_P_/SE does not have access point
+
+On the repair's own estimate, setup went from -72.2 to -5.2 ps with 98
+resized cells (69 of them to a faster threshold voltage), 3 endpoints left
+at ``u_axi.g_r_entry[0].u_entry_gate.u_icg/ENA``, and hold from -31.6 ps to
++5.0 ps with 1,406 buffers. The hold and setup repairs time the new
+buffers' nets without wires (``EST-0027``), since the SPEF holds only the
+routed nets; the margins cover that until the round's own extraction.
+
+The ECO's routing then ran over the whole die. In its first attempt
+iteration 0 reached 10% in 9 minutes at 21.6 GB and stopped on
+``DRT-1231`` at a flop's SE pin whose net the scan enable's repair had
+changed; ``route_change`` dropped the flop's wires and started again. The
+second attempt reached 30% of iteration 0 in 23 minutes, with 3,976 to
+4,229 markers counted, and was stopped at 06:40, before ``signoff-4``'s
+top routing started, since both together would have needed more memory
+than the machine has. The routed result of the round was therefore not
+seen.
+
+What it decided, for ``signoff-4`` (pulled into its clone at 06:29, before
+its top reached the ECO round):
+
+- The top's ECO round runs on the route's 10 threads (commit ``e751816``),
+  since iteration 0 works over the whole die at about the cost of the
+  route's own first pass.
+- ``route_change`` allows five attempts at the top (commit ``99ffde2``).

@@ -134,3 +134,36 @@ check-slices:
 # not name the MAKE variable, so that make -n only prints it.
 signoff:
 	@SIGNOFF="$(SIGNOFF)" THREADS=$(THREADS) flow/checks/signoff.sh
+
+# Figures of the integration notes from the hand-off views of both levels,
+# the top's final DEF and the sign-off reports of both levels. The sta
+# sessions run one at a time, and the figures of an earlier run are removed
+# first, so that a failed step leaves nothing to be read in its place.
+INTEGRATION_SIGNOFF ?= $(SIGNOFF_OUT)/eis_top
+INTEGRATION_TILE_SIGNOFF ?= $(SIGNOFF_OUT)/eis_tile
+INTEGRATION_DIR := $(CHECKS)/integration
+
+.PHONY: integration-figures
+integration-figures:
+	@for file in $(TOP)/6_final.def $(INTEGRATION_SIGNOFF)/report.json $(INTEGRATION_TILE_SIGNOFF)/report.json; do \
+	  [ -f $$file ] || { echo "FAIL integration figures: $$file does not exist"; exit 1; }; \
+	done
+	@rm -rf $(INTEGRATION_DIR) $(CHECKS)/integration_figures.txt
+	@mkdir -p $(INTEGRATION_DIR)/scan_eis_tile $(INTEGRATION_DIR)/scan_eis_top
+	@for corner in slow typical fast; do \
+	  for level in eis_tile eis_top; do \
+	    $(run) checks/figures_$${level}_$$corner $(INTEGRATION_DIR)/logs/$${level}_$$corner.log \
+	      env FIGURES_LEVEL=$$level FIGURES_CORNER=$$corner FIGURES_TOP_DIR=$(TOP_VIEWS) FIGURES_TILE_DIR=$(TILE_VIEWS) \
+	      FIGURES_OUTPUT=$(INTEGRATION_DIR)/$${level}_$$corner.txt $(check_sta) flow/checks/integration_figures.tcl || exit 1; \
+	  done; \
+	done
+	@$(run) checks/figures_scan_eis_tile $(INTEGRATION_DIR)/scan_eis_tile.log \
+	  env SCAN_TOP=eis_tile SCAN_NETLISTS="$(TILE_VIEWS)/eis_tile.v" SCAN_INCLUDE_DIR=$(INTEGRATION_DIR)/scan_eis_tile \
+	  $(check_openroad) tb/scan/chains.tcl
+	@$(run) checks/figures_scan_eis_top $(INTEGRATION_DIR)/scan_eis_top.log \
+	  env SCAN_TOP=eis_top SCAN_NETLISTS="$(TOP_VIEWS)/eis_top.v $(TILE_VIEWS)/eis_tile.v" SCAN_INCLUDE_DIR=$(INTEGRATION_DIR)/scan_eis_top \
+	  $(check_openroad) tb/scan/chains.tcl
+	@$(run) checks/figures $(INTEGRATION_DIR)/logs/figures.log \
+	  $(PYTHON) flow/checks/integration_figures.py --figures $(INTEGRATION_DIR) --top-views $(TOP_VIEWS) --tile-views $(TILE_VIEWS) \
+	  --def $(TOP)/6_final.def --top-report $(INTEGRATION_SIGNOFF)/report.json --tile-report $(INTEGRATION_TILE_SIGNOFF)/report.json \
+	  --limits signoff/eis_top.limits.toml --output $(CHECKS)/integration_figures.txt
