@@ -107,17 +107,24 @@ level eis_tile "$THREADS"
 step tile-final-checks "$MAKE" tile-final-checks CHECK_PARASITICS=spef
 wait $top_pid
 
-# The top's sign-off reads the tile's, so it follows that run. Beside it,
-# the project's own checks of both final layouts, with extracted
-# parasitics, then a shift of every chain of the final netlists, since the
-# clock tree stage restitches the chains after placement. In run signoff-3
-# they came after the sign-off and were stopped with it.
+# The top's sign-off reads the tile's, so it follows that run. Beside it
+# run the own checks that read only the final layouts, and a shift of every
+# chain of the final netlists, since the clock tree stage restitches the
+# chains after placement.
 level eis_top "$TOP_SIGNOFF_THREADS" &
 top_pid=$!
-for target in check-utilization check-channels check-outline check-slvt check-clocks flat-timing check-views; do
+for target in check-utilization check-channels check-outline check-slvt; do
   step "$target" "$MAKE" "$target" CHECK_PARASITICS=spef
 done
 step sim-scan "$MAKE" sim-scan SCAN_TILE_NETLIST=build/eis_tile/6_final.v SCAN_TOP_NETLIST=build/eis_top/6_final.v
+wait $top_pid
+
+# The clock, flat timing and view checks read the sign-off's netlists and
+# SPEF, which each sign-off run empties and writes again, so they follow it.
+# In run signoff-4 they ran beside it.
+for target in check-clocks flat-timing check-views; do
+  step "$target" "$MAKE" "$target" CHECK_PARASITICS=spef &
+done
 wait
 
 # Every step counts, and one that left no verdict failed
