@@ -364,8 +364,13 @@ scripts against the records.
        top's mean at SS and +6.0 to +7.4 ps at TT, within 10 ps, and
        +12.8 to +14.2 ps at FF, since the top's delay cells shrink more
        from SS to FF than the tile's tree. Fixed at SS and TT on estimated
-       wires; open at FF; not yet routed.
-     - runs ``top-9b``, ``top-10a``
+       wires; open at FF. Routed and extracted (``signoff-3``, own clock
+       check of run ``own-3``), the tiles' registers stand +7.8 to +52.5 ps
+       from the top's flops at SS, +18.9 to +55.8 ps at TT and +27.1 to
+       +59.2 ps at FF, with ``u_tile_3`` about 30 ps behind the other seven
+       at every corner, and the worst hold miss at FF of flat timing
+       (-33.3 ps) crosses the boundary. Open.
+     - runs ``top-9b``, ``top-10a``, ``own-3``
    * - C16
      - The through-bus stages are fenced in exclusive regions 12 um wide,
        which keep the stages' gated clock trees and repair buffers out.

@@ -319,3 +319,58 @@ same, and its setup is met. The reset path into ``u_tile_3``'s ``rst_q``,
 -154.9 ps on ``top-7``, now meets with a buffer beside each tile's reset
 pin. The four runs started while the sign-off run was still going, once
 its netlist and SPEF files had stopped changing, and took 14 minutes each.
+
+On the layouts of signoff-3 (run own-3)
+---------------------------------------
+
+``make signoff`` run ``signoff-3`` was stopped before its own checks, so
+``make check-clocks``, ``make check-views`` and ``make flat-timing`` (each
+with ``CHECK_PARASITICS=spef``, at 2 threads) were run from 07:59 on
+2026-12-27 in a clone of commit ``04cf035``, on ``signoff-3``'s final
+layouts and views and on the netlists and SPEF of the sign-off runs
+``signoff-3u`` (top) and ``signoff-3t`` (tile). All three fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - SS
+     - TT
+     - FF
+   * - tile insertion and skew (300 and 44 ps)
+     - 306.5 and 51.5 ps, fail
+     - 224.9 and 38.9 ps
+     - 181.6 and 31.7 ps
+   * - top insertion and skew at the 19,595 flops (500 and 44 ps)
+     - 524.7 and 119.0 ps, fail
+     - 406.3 and 100.1 ps, skew fails
+     - 339.2 and 90.0 ps, skew fails
+   * - tile alignment (10 ps), 8 tiles
+     - +7.8 to +52.5 ps, 7 fail
+     - +18.9 to +55.8 ps, 8 fail
+     - +27.1 to +59.2 ps, 8 fail
+   * - flat setup and hold in ``func``
+     - -72.2 and -12.4 ps
+     - not run
+     - +142.1 and -33.3 ps (across the boundary)
+   * - flat setup and hold in ``shift``
+     - +646.6 and -12.4 ps
+     - not run
+     - +773.7 and -33.3 ps
+
+``check-views`` passes at the tile (706 arcs at each corner within 5 ps) and
+at the top at SS (3,784 arcs), and fails at the top at TT and FF on 2 arcs
+each, the ``clk`` maximum insertion:
+
+.. code-block:: text
+
+   insertion_max    clk    rise     269.53     485.30  -215.77  FAIL at u_tile_3/clk
+   insertion_max    clk    fall     288.29     513.38  -225.09  FAIL at u_tile_3/clk
+
+At TT and FF the latest ``clk`` register sits in a tile, and the top's
+Liberty model gives only the arrival at the tile's ``clk`` pin, without the
+tile's own tree, as the integration notes say under Hand-off views. Every
+tile is clocked 27 to 59 ps after the top's flops at FF, so the worst hold
+miss at FF is on a path across the boundary. The four flat runs took 13 to
+14 minutes each, one after another, and each clock corner 1.5 to 2.5
+minutes.

@@ -451,3 +451,23 @@ tile's abstract. The tile's ``tile-5`` row gives its extracted figures.
      - not recorded
      - ``make_signoff.rst``
 
+   * - eco-5
+     - eis_top, the ECO round of commit ``66eca09`` on ``signoff-3``'s routed top, 4 threads
+     - repair, then the ECO's routing, stopped at 30% of iteration 0
+     - -5.2 (repair's estimate)
+     - not read
+     - +5.0 (repair's estimate)
+     - 0
+     - not finished (DRT-1231 once)
+     - not recorded
+     - ``eis_top_route.rst``
+   * - own-3
+     - both, ``make check-clocks``, ``check-views`` and ``flat-timing`` on ``signoff-3``'s layouts, commit ``04cf035``
+     - own checks: all three fail
+     - -72.2 (flat, SS)
+     - -4.44
+     - -33.3 (flat, FF)
+     - 0
+     - not run
+     - not recorded
+     - ``own_checks.rst``
