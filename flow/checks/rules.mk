@@ -61,9 +61,10 @@ check-clocks:
 	done; \
 	exit $$status
 
-# One mode and one corner per session
+# One mode and one corner per session, the four side by side, since each
+# takes 13 to 14 minutes (run own-3)
 flat-timing:
-	@status=0; \
+	@pids=(); \
 	for mode in func shift; do \
 	  for pair in slow:SS fast:FF; do \
 	    corner=$${pair%:*}; \
@@ -73,9 +74,15 @@ flat-timing:
 	      env FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_PARASITICS=$(CHECK_PARASITICS) \
 	      FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	      FLAT_TILE_SPEF=$(TILE_SPEF_DIR)/$$kit.spef FLAT_TOP_SPEF=$(TOP_SPEF_DIR)/$$kit.spef \
-	      FLAT_REPORT=$(CHECKS)/flat_timing/$${mode}_$$corner.rpt $(check_sta) flow/checks/flat_timing.tcl || status=1; \
+	      FLAT_REPORT=$(CHECKS)/flat_timing/$${mode}_$$corner.rpt $(check_sta) flow/checks/flat_timing.tcl > /dev/null & \
+	    pids+=($$!); \
 	  done; \
 	done; \
+	status=0; \
+	for pid in "$${pids[@]}"; do \
+	  wait $$pid || status=1; \
+	done; \
+	grep -h -E '^(PASS|FAIL|FIGURE) ' $(CHECKS)/logs/flat_*.log; \
 	exit $$status
 
 # Hand-off views of both levels: LEF in OpenROAD, GDS in KLayout, the
