@@ -176,9 +176,13 @@ it. The state says whether it is fixed, and by which run.
        routes through iteration 6 too: in ``signoff-3`` its markers fell
        28,779, 5,839, 4,580, 486, 159, 137 and 123 in 1 hour 52 minutes;
        114 of the 123 left are on the clock trunk's double-width nets
-       (C23). Open at the top.
+       (C23). With the trunk at the default width (``signoff-4``) the
+       markers fell 28,763, 6,200, 4,961, 349, 42, 15 and 11 in 1 hour 42
+       minutes at 10 threads and 22.7 GB; the 11 left are 6 M3 spacings and
+       5 M3 shorts between signals and the rails (C22). Open at the top on
+       those 11.
      - runs ``tile-8``, ``signoff-1`` and ``signoff-2`` (tile),
-       ``signoff-3`` (both)
+       ``signoff-3`` (both), ``signoff-4`` (top)
    * - C2
      - The tile's north band reached 79 to 98% cell density in 5 um bins.
        Equal stage bands put the coordinate pipeline's widest stages there
@@ -236,8 +240,15 @@ it. The state says whether it is fixed, and by which run.
        its end for the first time: 3 resized cells and 94 hold buffers,
        0 routing markers after 6 minutes of routing, and WNS +7.9 ps and
        hold +7.8 ps on the extracted wires (``ndr-1``). Fixed at the tile,
-       to be confirmed by its sign-off; the top's round has not run.
-     - runs ``signoff-2``, ``eco-1``, ``eco-2``, ``ndr-1``
+       whose sign-off passes (``signoff-3t``, ``signoff-4``). The top's
+       round now repairs slew, setup and hold on routes of up to 1,000
+       markers. In ``signoff-4`` its repair took the extracted route's
+       setup from -31.0 to +1.8 ps and hold at FF from -14.6 to +5.0 ps on
+       its own estimate, with 117 slew buffers, 27 resized cells and 783
+       hold buffers, but its routing did not end (C21), so the top was
+       finished without the repair. Open at the top.
+     - runs ``signoff-2``, ``eco-1``, ``eco-2``, ``ndr-1``, ``eco-5``,
+       ``signoff-4``
    * - C7
      - 181 top pins miss the slew limit, led by the SE pins of clock gates
        outside the scan-enable tree, and 26 tile pins by up to 28 ps.
@@ -468,9 +479,21 @@ scripts against the records.
        first try with no DRT-1231 and no rail-to-clock marker (``ndr-1``),
        so those markers came from the rule. Whether DRT-1231 had the same
        cause is not proven, since that round's change differs. Settled for
-       the tile's round as it stands; the top's round has not run.
+       the tile's round as it stands. At the top the round stops the same
+       way. In ``eco-5`` (on ``signoff-3``'s route) its first attempt
+       stopped at 10% of iteration 0 on a flop's SE pin. In ``signoff-4``
+       (911 changed cells, 1,741 nets) four attempts stopped on four
+       different pins of scan flops, three within iteration 0 and one at
+       the start of iteration 1. The markers counted at 10% of iteration 0
+       doubled from attempt to attempt (1,168, 2,336 and 4,870, and 8,201
+       after the fourth attempt's iteration 0), as if each stopped attempt
+       left its partial routes behind. The fifth attempt was stopped by
+       hand 70 minutes into the round, and the top went on without
+       repair. Open at the top: the
+       retry does not converge there, and the round's change is to be
+       routed in smaller steps or with the neighbours' pin access renewed.
      - runs ``signoff-2``, ``eco-1``, ``eco-2``, ``eco-3``, ``eco-4``,
-       ``ndr-1``
+       ``ndr-1``, ``eco-5``, ``signoff-4``
    * - C22
      - After iteration 1 of the top's detailed routing in ``signoff-3``,
        1,956 of the 5,839 markers are M3 shorts between a signal and
@@ -503,8 +526,16 @@ scripts against the records.
        steps of 4 times the minimum width, so a double width cannot be drawn
        there, and the sign-off's DRC deck flagged 6 M5 and 2 M7 widths on the
        trunk's path (run ``signoff-3u``). The trunk's rule is now double
-       spacing at the default width (commit ``8ecfcfa``), to be judged at
-       the top's routing in the next ``make signoff``.
+       spacing at the default width (commit ``8ecfcfa``). In ``signoff-4``
+       the top's routing ended after iteration 6 with 11 markers, none of
+       them on a trunk net, against 123, in 1 hour 42 minutes against 1
+       hour 52 minutes. At the clock stage the estimate gives the trunk's
+       wires the default resistance, and the tiles' ``clk`` pins moved from
+       278.8 to 349.0 ps and the top's mean insertion from 545.7 to 602.3
+       ps at SS. On the extracted wires of the final top the insertion
+       fell instead: the tiles' ``clk`` pins stand at 285.1 to 302.2 ps
+       against 305.8 to 354.2 ps, and the top's mean at 556.7 ps against
+       565.7 ps at SS. Fixed.
      - run ``signoff-3`` (the router's last report)
    * - C24
      - The sign-off of ``signoff-3``'s top found the tile in the GDS not

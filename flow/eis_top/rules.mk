@@ -136,7 +136,7 @@ top_handoff := $(TOP_VIEWS)/eis_top.gds $(TOP_VIEWS)/eis_top.lef $(TOP_VIEWS)/ei
 $(TOP)/views.sum: $(top_views) FORCE
 	@$(checksum) $@ $(top_setup) $(top_views) flow/eis_top/views.tcl flow/eis_top/views_shift.tcl
 
-$(TOP_VIEWS)/eis_top.lef: $(TOP)/6_final.odb $(TOP)/views.sum
+$(TOP_VIEWS)/eis_top.lef: $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/views.sum
 	@mkdir -p $(TOP_VIEWS)
 	@for corner in slow typical fast; do \
 	  $(run) eis_top/views_$$corner $(TOP)/logs/views_$$corner.log \
