@@ -292,9 +292,14 @@ it. The state says whether it is fixed, and by which run.
        cannot fit six hours unless routing gets cheaper at both levels
        (C18). Without the clock tree's double-spacing rule the tile's
        routing takes 16 minutes and 10.5 GB (``ndr-1``), so the two
-       routings no longer need the whole machine's memory each. Open
-       until a whole run has ended within six hours.
-     - runs ``signoff-1``, ``signoff-2``, ``top-10c``, ``ndr-1``
+       routings no longer need the whole machine's memory each. Run
+       ``signoff-4`` is the first to reach its summary, after 6 hours 16
+       minutes: the top's ECO round took 70 minutes and was stopped, and
+       the four flat timing sessions 55 minutes one after another (now
+       side by side, commit ``c890baf``).
+       Open until a whole run has ended within six hours without help.
+     - runs ``signoff-1``, ``signoff-2``, ``top-10c``, ``ndr-1``,
+       ``signoff-4``
    * - C10
      - CI took 49 to 61 minutes, its steps one after another.
      - minor
@@ -509,9 +514,12 @@ scripts against the records.
        not been judged for routing. Where the markers lie against the
        pads, and whether the top's M2 to M4 demand falls with narrower M5
        straps and the drop carried on M6 to M9, is to be judged at global
-       route and iteration 0.
-     - run ``signoff-3`` (routing iteration 1, read from the router's
-       report and the global-routed database)
+       route and iteration 0. In ``signoff-4`` the router cleared all but
+       11 of them by iteration 6: 6 M3 spacings and 5 M3 shorts between a
+       signal and a rail, which the sign-off's LVS reads as 2 shorts (run
+       ``signoff-4d``). Open.
+     - runs ``signoff-3`` (routing iteration 1, read from the router's
+       report and the global-routed database), ``signoff-4``
    * - C23
      - The top's detailed routing in ``signoff-3`` ends after iteration 6
        with 123 markers. 114 of them are ``Rect Only`` shapes on M4, M5, M6
@@ -565,7 +573,8 @@ scripts against the records.
        other 49 M4 widths are 0.048 um edges in the spine, twice M4's
        minimum width, and the 6 M5 and 2 M7 widths lie on the trunk's path
        at the ``clk`` pin and along the centre line (C23). Both causes are fixed in the flow
-       (commits ``c6e1e60`` and ``8ecfcfa``); the DRC deck has not yet run
-       on a top built with both.
-     - run ``signoff-3u`` (the deck's marker list)
+       (commits ``c6e1e60`` and ``8ecfcfa``). On the top of ``signoff-4``,
+       built with both, the deck judges no marker on the 330 of 1,650
+       windows that it drew (run ``signoff-4d``). Fixed.
+     - runs ``signoff-3u`` (the deck's marker list), ``signoff-4d``
 

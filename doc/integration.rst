@@ -25,7 +25,10 @@ the ports are listed under Port timing.
 The clock, port, scan, view and grid figures on this page were measured
 with ``make integration-figures`` on the hand-off views and the final DEF of
 signoff-3. The IR and power figures come from the reports of signoff-3u and
-signoff-3t.
+signoff-3t. A later ``make signoff``, run signoff-4, built a top with 11
+routing markers and without ECO repair, whose sign-off reads setup -31.0 ps
+and hold -14.6 ps. The figures on this page have not yet been measured
+again on that run, so treat them as those of signoff-3.
 
 Outline and pins
 ----------------

@@ -715,3 +715,292 @@ not been read yet (design review C25). The run wrote the top's figures to
 
 ``runs/pictures/eis_top_route.png`` and its small copy in the README are now
 those that the final stage of ``signoff-3`` drew (without the power grid).
+
+Run signoff-4
+-------------
+
+Run ``signoff-4`` is the fourth ``make signoff`` from an empty ``build/``,
+on a clone of commit ``8ecfcfa`` (the clock trunk at the default width with
+double spacing, the top's ECO round on routes of up to 1,000 markers with
+slew repair, the top's sign-off at 12 threads beside the own checks),
+started at 05:35:03 on 2026-12-27 with the pinned thread counts: 7 for the
+tile's stages, 14 for its detailed routing and ECO round, 6 for the top's
+stages and 10 for its detailed routing and ECO round. Three fixes from the
+ECO trial ``eco-5`` were pulled into the clone at 06:29, before the top
+reached its ECO round: the layer RC that the slew repair needs
+(``66eca09``), the ECO round on the route's 10 threads (``e751816``) and
+five routing attempts after DRT-1231 (``99ffde2``). The files that the run
+read are therefore those of commit ``99ffde2``, except
+``flow/checks/signoff.sh``, which was read as of ``8ecfcfa``. Until 06:40
+the trial ``eco-5`` ran beside it at 4 threads, which slowed the tile's
+routing and the top's placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - threads
+     - wall time
+     - result
+   * - ``sim-fourstate``, ``check-latency``
+     - 1
+     - 72 s, 72 s
+     - pass
+   * - tile synthesis to clock stage and its views
+     - 7
+     - 23 min 24 s (86, 79, 510, 283 and 318 s; views 127 s)
+     - clock stage: WNS +9.7 ps, insertion 303.0 ps and skew 40.2 ps at SS
+   * - tile global route with repair
+     - 7
+     - 342 s
+     - no overflow, WNS -20.1 ps before repair
+   * - tile detailed route, extraction and timing
+     - 14
+     - 1,733 s
+     - 0 markers; extracted WNS -12.5 ps, hold +0.8 ps at FF
+   * - tile ECO round
+     - 14
+     - 1,036 s
+     - 0 markers; extracted WNS +7.9 ps, hold +7.8 ps at FF
+   * - tile final stage, GDS and views
+     - 7
+     - 187 s, 13 s, 212 s
+     - pass
+   * - top synthesis to global route with repair
+     - 6
+     - 61 min 50 s (80, 208, 1,373, 1,513 and 433 s)
+     - no overflow (22.0% of the capacity); WNS 0.0 ps, hold -26.3 ps at FF
+       on the estimate
+   * - tile sign-off (``signoff run -j 4``)
+     - 4
+     - 49 min 21 s (from 07:00:17)
+     - ``SIGNOFF PASS``: 27 checks passed
+   * - tile slice and floorplan checks on the final tile
+     - 2
+     - 20 s
+     - pass
+   * - top detailed route, extraction and timing
+     - 10
+     - 110 min 59 s
+     - 11 markers after iteration 6 (1 hour 42 minutes, 15.2 hours of
+       processor time, 22.7 GB at peak); extracted WNS -31.0 ps, hold
+       -14.6 ps at FF
+   * - top ECO round
+     - 10
+     - 70 min 29 s, stopped by hand
+     - repair done, routing stopped on DRT-1231 four times (below)
+   * - top final stage and views (``make top-views``)
+     - 6
+     - 530 s; views 586 s
+     - no repair: WNS -31.0 ps, hold -14.6 ps at FF; no GDS streamed, and
+       the step failed at its end (below)
+   * - top sign-off (``signoff run -j 12``)
+     - 12
+     - 57 min 51 s (from 10:20:52)
+     - ``SIGNOFF FAIL``: 21 checks passed
+
+The tile repeated ``signoff-3`` to the picosecond, its ECO round included,
+and its sign-off in this run passed: ``SIGNOFF PASS eis_tile: 27 passed``.
+It is the first ``make signoff`` in which a level signs off within the run.
+
+The top's routing
+~~~~~~~~~~~~~~~~~
+
+With the trunk at the default width, the top's markers fell as follows
+(``build/eis_top/reports/5_route.iterations.txt``):
+
+.. code-block:: text
+
+   iteration kind          violations  minutes   total  classes
+           0 optimization       28763     33.2    33.2
+           1 optimization        6200     34.1    67.3  Short M3 2096, Lef58EolKeepOut M2 1023, Recheck M2 514, Metal Spacing M3 403
+           2 optimization        4961     19.7    87.0  Short M3 1890, Lef58EolKeepOut M2 807, Recheck M2 336, Lef58EolKeepOut M4 310
+           3 optimization         349     11.3    98.3  Short M3 144, Metal Spacing M3 58, Lef58EolKeepOut M2 30, Recheck M3 29
+           4 optimization          42      3.1   101.4  Metal Spacing M3 17, Short M3 9, Recheck M3 9, Recheck M2 4
+           5 guides tiles          15      0.4   101.8  Metal Spacing M3 8, Short M3 5, Recheck M3 1, Recheck M2 1
+           6 guides tiles          11      0.2   102.0  Metal Spacing M3 6, Short M3 5
+
+The 11 left are 6 M3 spacings and 5 M3 shorts between a signal and ``VDD``
+or ``VSS`` (design review C22); none lies on a trunk net, against 114 of
+123 in ``signoff-3`` (C23). On the extracted wires setup misses by 31.0 ps
+on 46 endpoints, led by ``u_axi.axi_wdata[87]``, and hold by 14.6 ps at FF,
+against -72.2 and -31.6 ps in ``signoff-3``. The tiles' ``clk`` pins stand
+at 285.1 to 302.2 ps at SS, against 305.8 to 354.2 ps.
+
+The top's ECO round
+~~~~~~~~~~~~~~~~~~~
+
+The route's 11 markers let the round repair:
+
+.. code-block:: text
+
+   5_eco_start: WNS -31.0 ps, TNS -553.4 ps at the slow corner
+   5_eco_start: worst hold slack -14.6 ps at the fast corner
+   5_eco_start: 72 pins over their slew limit
+   [INFO RSZ-0038] Inserted 117 buffers in 83 nets.
+       final |       0 |      27 |        0 |      0 |     0 |    +0.0% |    1.824 | ...
+   [INFO RSZ-0032] Inserted 783 hold buffers.
+   ECO: 911 new, moved or resized cells, 1741 nets on them, 841 wires removed for rerouting
+
+Its routing then stopped on DRT-1231 at four different scan flop pins, and
+``route_change`` started it again each time:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_control.u_regfile.g_shadow\[33\].g_word.word_q\[19\]$_DFF_P_/D does not have access point
+       Completing 10% with 1168 violations.
+   [ERROR DRT-1231] Pin u_port_5.g_slot\[1\].data_q\[21\]$_DFF_P_/SE does not have access point
+       Completing 10% with 2336 violations.
+   [ERROR DRT-1231] Pin g_column\[0\].u_east.fill_data\[94\]$_DFF_P_/SE does not have access point
+       Completing 10% with 4870 violations.
+   [INFO DRT-0199]   Number of violations = 8201.
+   [ERROR DRT-1231] Pin u_port_4.g_queue\[3\].addr_odd_q\[7\]$_DFF_P_/SE does not have access point
+   eco: DRT-1231 at u_port_4.g_queue\[3\].addr_odd_q\[7\]$_DFF_P_, 5 wires of its 5 nets removed, routing again (attempt 5 of 5)
+
+The markers that each attempt met doubled, and the fourth attempt's first
+iteration left 8,201. The fifth attempt could not have ended within the
+session, and a fifth stop would have failed the stage, after which ``make
+top-views`` would have started the whole round again. So at 10:01:45 the
+script's background shell was paused, the round's OpenROAD process was
+stopped, the routed database was copied to ``5_eco.odb`` as the round does
+when it makes no repair, and the shell was resumed. The run recorded
+``top_final`` as failed, and ``make top-views`` built the final stage
+(530 s), the GDS with the fixed merge and the views on the unrepaired
+route. The repair's figures above were therefore never routed (design
+review C6, C21).
+
+The top's sign-off
+~~~~~~~~~~~~~~~~~~
+
+The top's sign-off ran at 12 threads from 10:20:52 and ended after 57
+minutes 51 seconds:
+
+.. code-block:: text
+
+   OPEN  drc          0 of 1 items passed, 328 s
+           error run: files.gds: there is no file build/eis_top/6_final.gds
+   OPEN  lvs          0 of 1 items passed, 328 s
+           error run: files.gds: there is no file build/eis_top/6_final.gds
+   OPEN  electrical   9 of 13 items passed, 1004 s
+           fail slew/func/SS: 72 pins over; worst u_thru.stage1_data[13]$_DFF_P_/D 0.4114 ns (at most 0.32)
+   OPEN  slack        29 of 36 items passed, 1009 s
+           fail setup/func/SS: -0.030975 ns (at least 0), u_combiner.u_address.out_tag[3]$_DFF_P_/QN to u_axi.axi_wdata[87]$_DFF_P_/D; 60 of 42200 endpoints miss
+           fail hold/func/FF: -0.014563 ns (at least 0), u_control.u_gyro_load.beat_q[217]$_DFF_P_/QN to u_control.u_attitude.u_table.u_ram/wd_in[25]; 145 of 42199 endpoints miss
+   OPEN  ir           1 of 2 items passed, 1409 s
+           fail drop/VSS: 2.1431 % (at most 2), 15 mV at u_control.u_attitude.u_table.u_ram (21.664, 315.6)
+   OPEN  clocks       15 of 16 items passed, 2258 s
+           fail port_skew/func/SS/clk: 0.06767 ns (at most 0.0444), u_axi.axi_wdata[133]$_DFF_P_/CLK at 0.5834, mean 0.5158; 328 of 2996 port registers over
+   OPEN  routing      4 of 7 items passed, 3454 s
+   FAIL  record       17 of 18 items passed, 0 s
+           fail setup_slack_ns: -0.030975, recorded as -0.072192 (within 0.0178)
+   SIGNOFF FAIL eis_top (not signed off): 21 passed; failed: record; open: routing, ir, drc, lvs, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The top's views had copied no GDS. ``make top-views`` copies
+``6_final.gds`` in the recipe of its LEF, but its rule did not name the GDS,
+which only ``make top-final`` builds; with that step stopped, the copy
+failed, make deleted the LEF, and the sign-off found no GDS. The rule now
+names the GDS (commit ``36d1e6b``). The GDS was then streamed by hand at
+10:50 (``make build/eis_top/6_final.gds``, 53 s, 219 cells with the fixed
+merge), and the sign-off's DRC and LVS were run on it by hand (``signoff
+run signoff/eis_top.toml --only drc,lvs -j 5 --out build/signoff-4d``, run
+``signoff-4d``):
+
+.. code-block:: text
+
+   OPEN  lvs          6 of 7 items passed, 908 s
+           fail shorts: 2 shorts: VDD to _04445_ to _08297_ to _09805_, VSS to net13861
+   FAIL  drc          3 of 4 items passed, 4918 s
+           fail pending/*: nothing fails under the pending row eis_top:drc: remove the row
+           note: the deck ran on 330 of the die's 1650 windows; --seed draws others
+
+The DRC deck judged no marker on the 330 of 1,650 windows that it drew,
+against 11,645 in ``signoff-3u``, and the GDS holds every cell and wire of
+the database; DRC failed only on its pending row, which had nothing left to
+cover and is removed (design review C25). The two LVS shorts are the
+router's five M3 shorts to the rails, and the tile is now traced as drawn
+in its library. The record check failed only
+because the setup figure improved from the one recorded by ``signoff-3u``.
+The 21 passing checks include equivalence, the benches, gate-level
+simulation, mutants, power, the grid, crossings, constraints and levels.
+
+The own checks
+~~~~~~~~~~~~~~
+
+The run's script (as of ``8ecfcfa``) started the own checks beside the
+top's sign-off. Those that read the sign-off's netlists and SPEF read
+complete files: the sign-off wrote its netlist by 10:21:25 and its three
+SPEF files by 10:22:47, and its clock check read the top's SPEF first at
+10:23:06, its flat timing at 10:34:20. The script now runs them after the
+sign-off (commit ``04cf035``), and ``make flat-timing`` runs its four
+sessions side by side (commit ``c890baf``), since one after another they
+took 55 minutes here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - utilization, channels, outline, SLVT
+     - pass (SLVT: tile 4.58%, top 0%, engine 3.90% of cells)
+   * - ``check-clocks``, tile
+     - fail at SS: 306.5 ps mean insertion and 51.5 ps skew (TT and FF pass)
+   * - ``check-clocks``, top
+     - fail: 515.9, 397.4 and 330.6 ps mean insertion, 144.5, 116.5 and
+       103.8 ps skew at SS, TT and FF; tiles -2.9 to +12.8 ps from the
+       top's flops at SS, +9.0 to +24.9 ps at TT, +17.4 to +33.4 ps at FF
+   * - ``flat-timing``
+     - fail: ``func`` setup -33.3 ps at SS, hold -11.7 ps at SS and
+       -14.7 ps at FF (across the boundary); ``shift`` setup +653.7 ps,
+       hold as in ``func``
+   * - ``check-views``
+     - fail on the top's LEF and GDS, which the views had not written;
+       every Liberty model within 5 ps of its netlist at SS, TT and FF at
+       both levels (706 tile arcs, 3,784 top arcs)
+   * - ``sim-scan``
+     - pass: 9 chains hold all 110,127 scan flops, and every chain of the
+       tile's and the top's final netlists shifts (740 s)
+
+Summary
+~~~~~~~
+
+The script's own summary (``build/checks/signoff/summary.txt``):
+
+.. code-block:: text
+
+   commit 8ecfcfa
+   started 2026-12-27T05:35:03, ended 2026-12-27T11:51:02, 22559 s
+   sim-fourstate        PASS         72 s  ended 05:36:15
+   check-latency        PASS         72 s  ended 05:37:27
+   tile_clock_views     PASS       1404 s  ended 05:58:27
+   top_global           PASS       3710 s  ended 07:00:17
+   tile_final           PASS       3315 s  ended 06:53:42
+   top_route            PASS       6659 s  ended 08:51:16
+   tile_views           PASS        214 s  ended 06:57:16
+   signoff_eis_tile     PASS       2961 s  ended 07:49:38
+   tile-final-checks    PASS         20 s  ended 07:49:58
+   top_final            FAIL       4258 s  ended 10:02:14
+   top_views            FAIL       1118 s  ended 10:20:52
+   signoff_eis_top      FAIL       3471 s  ended 11:18:43
+   check-utilization    PASS          2 s  ended 10:20:54
+   check-channels       PASS         13 s  ended 10:21:07
+   check-outline        PASS          8 s  ended 10:21:15
+   check-slvt           PASS         17 s  ended 10:21:32
+   check-clocks         FAIL        768 s  ended 10:34:20
+   flat-timing          FAIL       3318 s  ended 11:29:38
+   check-views          FAIL        544 s  ended 11:38:42
+   sim-scan             PASS        740 s  ended 11:51:02
+
+The commit line gives the clone's commit at the start; the three ECO fixes
+pulled in at 06:29 are not in it. The run took 6 hours 16 minutes, over the
+six hours that it must fit: the stopped ECO round took 70 minutes and the
+flat timing 55. ``top_final`` failed because its ECO round was stopped by
+hand, ``top_views`` because it found no GDS to copy, and the top's
+sign-off, clock check, flat timing and view check on the misses above.
+After the run, ``make top-views`` wrote the top's views again with the GDS
+(11:42 to 11:52), and ``make check-views`` was run on them by hand
+(12:04): it passes, the top's LEF and GDS read back, the GDS box equals
+the LEF's, and every Liberty model lies within 5 ps of its netlist at SS, TT
+and FF at both levels.
+
+``runs/pictures/eis_top_route.png`` and its small copy in the README are now
+those that the final stage of ``signoff-4`` drew (without the power grid).

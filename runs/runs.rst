@@ -471,3 +471,33 @@ tile's abstract. The tile's ``tile-5`` row gives its extracted figures.
      - not run
      - not recorded
      - ``own_checks.rst``
+   * - signoff-4
+     - eis_tile, ``make signoff`` from an empty ``build/``, commit ``8ecfcfa``
+     - ``SIGNOFF PASS``, 27 checks, within the run
+     - +7.9
+     - 0.00
+     - 7.8
+     - 0
+     - 0 (sign-off: routing, DRC and LVS pass)
+     - 8,153
+     - ``make_signoff.rst``
+   * - signoff-4
+     - eis_top, the same run, ECO fixes of ``99ffde2`` pulled in
+     - routed to 11 markers; ECO round stopped by hand; ``SIGNOFF FAIL``: 21 passed; failed: record; open: routing, ir, drc and lvs (no GDS), slack, clocks, electrical
+     - -31.0
+     - -0.63
+     - -14.6
+     - 0
+     - 11 routing markers (M3, signal to rail)
+     - 12,085
+     - ``make_signoff.rst``
+   * - signoff-4d
+     - eis_top, ``signoff run --only drc,lvs`` on ``signoff-4``'s final top with the GDS streamed afterwards, commit ``8ecfcfa`` with ``99ffde2``'s ECO fixes
+     - LVS: 6 of 7 items pass, 2 shorts; DRC: no marker on 330 of 1,650 windows (failed only on its emptied pending row)
+     - not run
+     - not run
+     - not run
+     - 0
+     - 2 LVS shorts
+     - not recorded
+     - ``make_signoff.rst``

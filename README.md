@@ -11,52 +11,50 @@ through-bus.
 ![eis_top after detailed routing](runs/pictures/eis_top_route_small.png)
 
 The picture shows `eis_top` after detailed routing through iteration 6
-(run `signoff-3`, 123 markers left), without the power grid, drawn by the
-final stage: the eight tiles in two rows, the spine
-between them with the 16 cache banks, and the west column with the AXI, APB
-and control logic. The tile of run `signoff-3`, routed clean and signed off, is in
-`runs/pictures/eis_tile_route_signoff3.png`.
+(run `signoff-4`, 11 markers left), without the power grid, drawn by the
+final stage: the eight tiles in two rows, the spine between them with the
+16 cache banks, and the west column with the AXI, APB and control logic.
+The tile, routed clean and signed off, is in
+`runs/pictures/eis_tile_route_signoff3.png` (`signoff-4` routed it to the
+same result).
 
 ## Status
 
-The macro is **not signed off**, and release 1.0 has not been made. Only
+The macro is **not signed off**, and release 1.0 has not been made: it
+waits for a `make signoff` on the release commit (see Closed and open). Only
 `SIGNOFF PASS` from the `signoff` command counts as signed off.
 
-- **`eis_tile` is signed off**: `SIGNOFF PASS` in run `signoff-3t`, the
-  whole sign-off run on the final tile of the `make signoff` run
-  `signoff-3` (commit `0accf45`), after the two pending rows that the tile
-  no longer needed were removed (commit `525091b`). The tile routes to 0
-  markers, its ECO round ends with setup +7.9 ps and hold +7.8 ps on the
-  extracted wires, and its clock slew meets the limit at TT. The own clock
-  check still reads 306.5 ps mean insertion and 51.5 ps skew at SS against
-  300 and 44 ps (`signoff/pending`, `clocks.eis_tile`).
-- The change that made this possible: the clock tree builder gave the upper
-  half of each tree's levels a double-spacing wire rule by default. Without
-  it the tile's detailed routing takes 16 to 19 minutes and 10.5 GB against
-  3 hours 18 minutes and 21 GB, and its ECO round runs to its end
-  (`ndr-1`, `runs/eis_tile_route.rst`).
-- `eis_top` is not signed off. In `signoff-3` the top built to its global
-  route on the tile's clock-stage views, and its detailed routing ran
-  through iteration 6 in 1 hour 52 minutes (16.4 hours of processor time),
-  from 28,779 violations to 123, 114 of them non-rectangular shapes on the
-  clock trunk's double-width wires (C23 in the design review). Its ECO round
-  made no repair, since markers were left, and the top was final 3 hours 22
-  minutes after the start. Its sign-off, run by hand at 10 threads on that
-  final top (`signoff-3u`), ended in `SIGNOFF FAIL`: 20 checks passed, and
-  routing, IR drop, DRC, LVS, slack, clocks and electrical rules stayed
-  open on their pending rows; it failed only on a pending row that the
-  passing tile had emptied, now removed. Every miss stands in
-  `signoff/pending`.
-- The GDS merge had given the tile in the top's GDS a same-named via of the
-  top's, so that LVS traced nothing; the merge now renames a block's own
-  cells, and LVS on the fixed merge finds 1 short, from the router's two
-  rail shorts (`lvs-1`, C24).
-- `make signoff` has not yet run to its end. `signoff-3` had the tile final
-  after 1 hour 1 minute and the top final after 3 hours 22 minutes, and was
-  stopped at 04:42, 4 hours 28 minutes after its start, inside the top's
-  sign-off, which at the 4 threads of its commit would have ended after the
-  session's working time (`runs/make_signoff.rst`). `make signoff` now
-  gives the top's sign-off, which runs alone, 14 threads.
+- **`make signoff` has run to its end for the first time** (run `signoff-4`,
+  commit `8ecfcfa` with three fixes of the top's ECO round pulled in before
+  that stage; 6 hours 16 minutes from an empty `build/`). Its record
+  is in `runs/make_signoff.rst`.
+- **`eis_tile` is signed off** in that run: `SIGNOFF PASS`, 27 checks. The
+  tile routes to 0 markers, and its ECO round ends with setup +7.9 ps and
+  hold +7.8 ps on the extracted wires. The own clock check still reads
+  306.5 ps mean insertion and 51.5 ps skew at SS against 300 and 44 ps
+  (`clocks.eis_tile` in `signoff/pending`).
+- **`eis_top` is not signed off.** With the clock trunk at the default
+  width and double spacing (the kit's width table has no double width), its
+  detailed routing ends with 11 markers, all M3 signal-to-rail spacings and
+  shorts, against 123 (C22, C23 in the design review). Its ECO round
+  repaired setup, hold and slew on the estimate, but its routing stopped
+  four times on DRT-1231 and was stopped by hand, so the top was finished
+  without the repair (C6, C21). On the unrepaired route the sign-off reads
+  setup -31.0 ps and hold -14.6 ps at FF (against -72.2 and -31.6 ps in
+  `signoff-3`), 72 slew pins at SS, and VSS drop 2.14%.
+  Its sign-off within the run ended in `SIGNOFF FAIL` with 21 checks
+  passed: routing, IR drop, DRC and LVS (the run had streamed no GDS),
+  slack, clocks and electrical rules stayed open on their pending rows, and
+  the record check failed only because setup improved past the recorded
+  figure. By hand on the GDS streamed afterwards, LVS finds the 2 shorts of
+  the router's M3 shorts, and the DRC deck judges no marker on the 330
+  windows that it drew (`signoff-4d`).
+- Two faults of the flow showed in this run and are fixed: the top's views
+  copied a GDS that only `make top-final` builds, so with that stage
+  stopped the sign-off found no GDS (the DRC and LVS of `signoff-4d` were
+  run by hand on the GDS built afterwards), and the own checks that read the
+  sign-off's SPEF ran beside it (they read complete files in this run,
+  by the files' times).
 
 The RTL is frozen. Later RTL changes need a reason from a report, a review or
 a failing test. The top's outline at freeze is 492.156 x 327.780 um
@@ -64,14 +62,14 @@ a failing test. The top's outline at freeze is 492.156 x 327.780 um
 
 ## Targets and results
 
-The figures of `signoff-3`, `signoff-3t`, `signoff-3u` and `lvs-1` come from
-the layouts that `make signoff` built on commit `0accf45`; older runs are
-named in the last column.
+The figures of `signoff-4` and `signoff-4d` come from the layouts that
+`make signoff` built on commit `8ecfcfa` (with the ECO fixes of `99ffde2`);
+older runs are named in the last column.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 0.888 ns | tile, routed, after its ECO round, extracted: WNS +7.9 ps, hold +7.8 ps at FF; the sign-off's slack check passes | `signoff-3`, `signoff-3t` |
-| top timing | 0.888 ns | routed and extracted, no ECO repair: WNS -72.2 ps on 159 endpoints, hold -31.6 ps at FF on 565, led by the late launch of `out_tag` behind its clock gate | `signoff-3u` |
+| core clock, SS 0.63 V 100 C, 5% OCV | 0.888 ns | tile, routed, after its ECO round, extracted: WNS +7.9 ps, hold +7.8 ps at FF; the sign-off's slack check passes | `signoff-4` |
+| top timing | 0.888 ns | routed and extracted, the ECO's repair not routed: WNS -31.0 ps on 60 of 42,200 endpoints (`out_tag` to `u_axi` write data), hold -11.7 ps at SS, -8.1 ps at TT and -14.6 ps at FF on 145 endpoints | `signoff-4` |
 | throughput | at least 1.272 samples a cycle | 1.309 (`workload` bench run, 200-cycle read latency) | `signoff run --only bench` |
 | tile size | about 25,000 cells | 42,194 cells from synthesis at `CYCLES_PER_SAMPLE` 4, 45,906 routed | `tile-7` |
 | top's own logic | about 16,000 cells | 46,279 from synthesis, 51,553 placed | `top-3` |
@@ -80,16 +78,16 @@ named in the last column.
 | top outline | about 3:2 | 492.156 x 327.780 um, 1.50 | `make check-outline` on `top-3` |
 | channels between tiles | at most 12 um | 6.000 um | `make check-channels` |
 | SLVT share | at most 32% of cells | tile 1.34%, top 0%, engine 1.18% (before routing) | `make check-slvt`, `runs/own_checks.rst` |
-| tile clock tree | 300 ps mean insertion, 44 ps skew | routed and extracted: 306.5 ps mean, 51.5 ps skew at SS (both missed), 224.9 and 38.9 ps at TT, 181.6 and 31.7 ps at FF; the sign-off's clock checks pass, slew at TT included | own clock check (tile part) and `signoff run` on `signoff-3`'s tile |
-| top clock tree | 500 ps mean insertion, 44 ps skew at the flops | routed and extracted: 558.7 ps mean and 162.7 ps skew at SS (missed); the tree built from the floorplan, with the tiles fed from the trunk's halves, reads 502.8 ps and 70.2 ps at its clock stage on the tile's clock-stage views, the tiles within 4 ps at SS and 12.8 to 14.2 ps late at FF (estimated; skew, insertion and FF alignment missed) | `make check-clocks` on `top-8`; `top-10a` |
+| tile clock tree | 300 ps mean insertion, 44 ps skew | routed and extracted: 306.5 ps mean, 51.5 ps skew at SS (both missed), 224.9 and 38.9 ps at TT, 181.6 and 31.7 ps at FF; the sign-off's clock checks pass, slew at TT included | `make check-clocks` and `signoff run` in `signoff-4` |
+| top clock tree | 500 ps mean insertion, 44 ps skew at the flops | routed and extracted: 515.9 ps mean and 144.5 ps skew at SS (missed), 397.4 and 116.5 ps at TT, 330.6 and 103.8 ps at FF (skew missed); tiles' registers -2.9 to +12.8 ps from the top's flops at SS, up to +24.9 ps at TT and +33.4 ps at FF (10 ps allowed) | `make check-clocks` in `signoff-4` |
 | cache read, uncontended | at most 7 cycles | 7 cycles, every one of 4,541 reads | `make check-latency`, `runs/simulations.rst` |
 | through-bus latency | exactly 2 cycles | 2 cycles, 3,367 words | `make check-latency` |
-| scan chains | every flop on a chain | 8 tile chains of 1,413 or 1,414 flops and 9 top chains, shifted through on the final netlists of `tile-7` and `top-8` | `make sim-scan`, `runs/simulations.rst` |
+| scan chains | every flop on a chain | 9 chains hold all 110,127 scan flops, and every chain of the tile's and the top's final netlists shifts through | `make sim-scan` in `signoff-4` |
 | coverage | 90% of lines and branches | top 100% and 99.87%, tile 100% and 100% | `signoff run --only coverage` |
-| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.47% on each rail; top: VDD within its share, VSS 2.14% at the gyro table's SRAM (missed), with the supply model of the integration notes | `signoff run` on `signoff-2n`; `signoff-3u` |
-| routing | no violations, DRC and LVS clean | tile: 0 markers after iteration 5 in 18.5 minutes, and the sign-off passes routing, DRC and LVS; top (missed): 123 markers after iteration 6 in 1 h 52 min, 114 of them on 13 of the clock trunk's 19 double-width nets, 11,645 DRC markers led by M4 widths, and 1 LVS short with the fixed GDS merge (`top-8`: 7,637, 817 and 462 shorts) | `signoff-3t`; `signoff-3`, `signoff-3u`, `lvs-1` |
+| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.47% on each rail; top: VDD 1.60%, VSS 2.14% at the gyro table's SRAM (missed; the SRAM's own node alone, drawing 5.2 mW in the analysis against 2.0 mW specified), with the supply model of the integration notes | `signoff-2n`; `signoff-4` |
+| routing | no violations, DRC and LVS clean | tile: 0 markers, and the sign-off passes routing, DRC and LVS; top (missed): 11 markers after iteration 6 in 1 h 42 min, all M3 signal-to-rail spacings and shorts, and 2 LVS shorts from them; the DRC deck passes on the 330 of 1,650 windows that it drew (`signoff-3`: 123 markers, 11,645 DRC markers) | `signoff-4`, `signoff-4d` |
 | CI | about 20 minutes | 19.6 minutes on a clean clone (20.8 beside another run) | `ci-2`, `ci-1`, `runs/ci.rst` |
-| make signoff | within 6 hours | not yet run to its end; in `signoff-3` the tile was final after 1 h 1 min and the top after 3 h 22 min; stopped inside the top's sign-off after 4 h 28 min | `signoff-3` |
+| make signoff | within 6 hours | 6 h 16 min from an empty `build/`, with the top's ECO round stopped by hand after 70 minutes; the tile signs off within the run | `signoff-4` |
 
 `CYCLES_PER_SAMPLE` stays at 4. Values of 5 and 6 shrink the tile to about
 39,800 and 36,700 cells, which is still far above the first estimate, while
@@ -105,25 +103,30 @@ The closure findings C1 to C11 and their states are listed in
 
 Closed, each at the stage named:
 
-- The tile signs off (`signoff-3t`): setup, hold, clock slew, routing, DRC,
+- `make signoff` runs from an empty `build/` to its summary (`signoff-4`),
+  and the tile signs off within it: setup, hold, clock slew, routing, DRC,
   LVS, electrical rules, IR drop, power, equivalence, benches, gate-level
-  simulation and mutants pass on the tile of `make signoff` run `signoff-3`.
-- The tile routes clean in 16 to 19 minutes at 10.5 GB, since the clock
+  simulation and mutants pass.
+- The clock trunk keeps double spacing at the default width, since the
+  kit's width table has no double width; the top's route ends with 11
+  markers instead of 123, none on the trunk (C23; `signoff-4`).
+- The top's DRC markers of `signoff-3` came from the GDS merge's via pad in
+  the tile rows and the trunk's double width (C25, read from the deck's
+  marker list); with both fixed the deck passes on `signoff-4`'s top
+  (`signoff-4d`, 330 of 1,650 windows drawn).
+- The top's GDS merge keeps each block's own vias, and LVS traces the tile
+  as drawn in its library (C24; `lvs-1`, `signoff-4d`).
+- The tile routes clean in 16 to 29 minutes at 10.5 GB, since the clock
   trees keep the default wire rule (C1 at the tile, C18 at the tile;
-  `ndr-1`, `signoff-3`).
+  `ndr-1`, `signoff-3`, `signoff-4`).
 - The tile's ECO round runs to its end: 96 cells changed, 0 markers, setup
   from -12.5 to +7.9 ps and hold +7.8 ps on the extracted wires (C6 and C21
-  at the tile; `ndr-1`, `signoff-3`).
+  at the tile; `ndr-1`, `signoff-3`, `signoff-4`).
 - The tile's leaves are split at 40 um, and its clock slew at TT meets the
   limit (C20; `signoff-3t`).
-- The top's GDS merge keeps each block's own vias, and the tile in the top's
-  GDS equals its own GDS (C24; `lvs-1`).
-- The top's tiles are clocked from the trunk's halves and align within 4 ps
-  at SS and 7.4 ps at TT at the clock stage (C15 at SS and TT; `top-10a`).
 - The top builds on the tile's clock-stage views, written by
   `make tile-clock-views`, so that its clock stage no longer waits for the
   routed tile (C13).
-
 - The tile's north band is spread (C2): the fullest 5 um bin falls from
   90.3% to 78.4% (`tile-8`).
 - The top's pins stand in bit order on M4 tracks clear of the straps (C3),
@@ -134,35 +137,32 @@ Closed, each at the stage named:
   (C11).
 - The tile's gated clock groups are balanced, which takes the tile's skew at
   the clock stage from 51.1 to 39.8 ps (`tile-9k`).
-- Synthesis keeps the top's four column reset registers apart (C19). One
-  merged flop drove all eight tiles and missed setup into `u_tile_3` by
-  57.0 ps at global route (`top-9b`).
+- Synthesis keeps the top's four column reset registers apart (C19).
 
 Open:
 
-- The top's routing (C1 at the top, C18, C22): without the double-spacing
-  rule its iteration 0 takes 34 minutes and 5.1 hours of processor time
-  against 89 minutes and 13.9 hours, and leaves 28,779 violations; after
-  iteration 1, 1,956 of 5,839 markers are M3 shorts against the rails' via
-  stacks under the top's 0.312 um M5 straps (`signoff-3`).
-  The route ends after iteration 6 with 123 markers, 114 of them `Rect
-  Only` shapes on 13 of the 19 trunk nets that carry the trunk's double-width rule
-  (C23).
+- The top's routing (C22): 11 M3 spacings and shorts between signals and
+  the rails' via stacks under the top's 0.312 um M5 straps, which LVS reads
+  as 2 shorts (`signoff-4`, `signoff-4d`).
+- The top's ECO round (C6, C21): its repair takes setup from -31.0 to
+  +1.8 ps and hold to +5.0 ps on the estimate, with 117 slew buffers and
+  783 hold buffers, but its routing stops on DRT-1231 at a new scan flop pin
+  after each retry, and the markers double from attempt to attempt
+  (`eco-5`, `signoff-4`). The top's setup, hold and slew misses stand.
+- The top's clock (C4, C15): port skew 67.7 ps against 44.4 ps, skew 144.5
+  ps over the flops at SS, and the tiles up to 33.4 ps late at FF
+  (`signoff-4`).
 - The tile's clock (C12): 306.5 ps mean insertion and 51.5 ps skew at SS
-  against 300 and 44 ps on the routed wires; the clock stage's estimate is
-  already 303.0 ps.
-- The top's clock (C4): the launch of `out_tag` comes late behind its clock
-  gate on a leaf of 16 loads, and setup misses by 72.2 ps on the routed top
-  (`signoff-3u`); port skew reads 63.9 ps against 44.4 ps; on the routed
-  tile's views the tiles' registers stand at 584.1 to 632.4 ps against the
-  top's mean of 565.7 ps at SS (C15).
+  against 300 and 44 ps on the routed wires.
 - The top's IR drop (C5): VSS drops 2.14% against 2% at the gyro table's
-  SRAM (`signoff-3u`).
-- The top's ECO round (C6, C7) makes no repair while the route has markers,
-  so the top's slew, setup and hold misses stand (`signoff-3u`).
-- `make signoff` in one working session (C9): the tile is final in about an
-  hour, the top after 3 hours 22 minutes (`signoff-3`), and the top's
-  sign-off and the own checks follow; no run has yet ended.
+  SRAM, whose analysis power the locked limit overstates.
+- `make signoff` within six hours (C9): `signoff-4` took 6 hours 16
+  minutes, 70 minutes of them in the top's ECO round that was stopped and
+  55 minutes in four flat timing sessions run one after another (now side
+  by side).
+- Release 1.0 waits for a `make signoff` on the release commit: three
+  faults of the flow that `signoff-4` showed were fixed after it (the top's
+  views rule, the order of the own checks, the flat timing's sessions).
 
 ## Using the repository
 
