@@ -149,8 +149,9 @@ Clocks
 
 Drive ``clk`` at up to 1.125 GHz (0.888 ns). It clocks the core, the tiles,
 the SRAMs, the AXI port and the through-bus. Drive ``pclk`` at up to 200 MHz
-(5.0 ns). It clocks only the 84 registers of the APB slave. The two clocks
-are asynchronous to each other. In scan shift the tester drives both at
+(5.0 ns). It clocks only the 84 registers of the APB slave. In functional
+mode ``clk`` must run at least twice the frequency of ``pclk``. The two
+clocks are asynchronous to each other. In scan shift the tester drives both at
 100 MHz.
 
 Insertion delay
@@ -259,7 +260,8 @@ flops shift. You must hold ``scan_en`` at 0 in functional operation, as the
 ``func`` constraints assume. A gated bank that is reset opens its gate during
 the reset, so a synchronous reset reaches it while its enable is low. The
 macro has no clock enable or clock request towards the SoC, and you must keep
-``clk`` and ``pclk`` running through every reset.
+``clk`` and ``pclk`` running through every reset. ``pclk`` may stop between
+APB accesses, outside a reset.
 
 APB clock crossing
 ~~~~~~~~~~~~~~~~~~

@@ -18,7 +18,8 @@ Ports of eis_top
    * - ``clk``
      - 1
      - in
-     - core clock, 0.888 ns
+     - core clock, 0.888 ns, and in functional mode at least twice the
+       frequency of ``pclk``
    * - ``rst_n``
      - 1
      - in
@@ -253,7 +254,8 @@ working set; writes to the shadow set during a job change only the next job.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4549_0001
+     - 0x4549_0001. A write has no effect and completes without
+       ``apb_slverr``.
    * - 0x004
      - ``CTRL``
      - WO
@@ -261,7 +263,15 @@ working set; writes to the shadow set during a job change only the next job.
    * - 0x008
      - ``STATUS``
      - RO, W1C
-     - bit 0 ``BUSY``, bit 1 ``DONE`` (W1C), bit 2 ``ABORTED`` (W1C), bit 3 ``AXI_ERROR`` (W1C)
+     - bit 0 ``BUSY``, bit 1 ``DONE`` (W1C), bit 2 ``ABORTED`` (W1C), bit 3
+       ``AXI_ERROR`` (W1C). ``DONE``, ``ABORTED`` and ``AXI_ERROR`` stay set
+       until written 1, also across a new ``START``. ``BUSY`` reads clear
+       only together with ``DONE`` or ``ABORTED`` set. ``DONE`` is set within
+       64 ``clk`` cycles of the last write response, and ``ABORTED`` within
+       128 ``clk`` cycles of the later of the ``ABORT`` and the last R or B
+       that it waits for. An RRESP or BRESP other than OKAY sets
+       ``AXI_ERROR`` within 4 ``clk`` cycles of its handshake. The job still
+       runs to ``DONE``, and its output is then undefined.
    * - 0x00C
      - ``IRQ_EN``
      - RW
@@ -321,8 +331,8 @@ working set; writes to the shadow set during a job change only the next job.
    * - 0x05C
      - ``GYRO_CTRL``
      - RW
-     - ``GYRO_COUNT`` (7:0, 2 to 128; a value below 2 reads as 2 and one above
-       128 as 128), ``ROW_STEP`` (31:16)
+     - ``GYRO_COUNT`` (7:0, 2 to 128; a value below 2 reads and acts as 2
+       and one above 128 as 128), ``ROW_STEP`` (31:16)
    * - 0x060
      - ``ROW_OFFSET``
      - RW
@@ -332,7 +342,8 @@ working set; writes to the shadow set during a job change only the next job.
      - RW
      - ``SEG_START`` (8:0), ``SEG_LEN`` (24:16) of tile t
 
-An access to any other offset completes with ``apb_slverr`` and no effect.
+Every register resets to 0, so ``GYRO_COUNT`` reads 2. An access to any
+other offset completes with ``apb_slverr`` and no effect.
 
 Where requests meet
 -------------------
@@ -364,6 +375,8 @@ Where requests meet
      - Ignored.
    * - ``ABORT`` while idle
      - No effect.
+   * - ``START`` and ``ABORT`` in one ``CTRL`` write
+     - ``START`` alone while idle, ``ABORT`` alone while ``BUSY``.
    * - ``ABORT`` with AXI transactions outstanding
      - No new read or write address is issued. Every W whose AW was issued
        is sent, every R and B that is owed is taken, then every tile is
@@ -371,7 +384,8 @@ Where requests meet
        beats that were never issued are dropped, so an aborted job leaves
        part of its plane unwritten.
    * - ``rst_n`` alone
-     - The core, the tiles and the AXI port return to idle. The AXI
+     - The core, the tiles and the AXI port return to idle, and the
+       register file to its reset values. The AXI
        interconnect must be reset together with it, since the port drops
        every transaction. APB accesses during the reset and up to the end
        of its synchronization complete with ``apb_slverr`` and no effect.

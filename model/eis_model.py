@@ -192,7 +192,7 @@ def decode_job(regs):
         params=params,
         cam_q=cam_q,
         gyro_addr=address("GYRO_ADDR"),
-        gyro_count=reg("GYRO_CTRL") & 0xFF,
+        gyro_count=min(max(reg("GYRO_CTRL") & 0xFF, 2), 128),
         row_step=(reg("GYRO_CTRL") >> 16) & 0xFFFF,
         row_offset=reg("ROW_OFFSET") & 0xFFFFFF,
         segments=segments,
