@@ -215,6 +215,7 @@ order_top_chains_by_clock 9
 # Port budgets now count from the tree's mean arrival, so read them again
 set ::clock_tree_built 1
 read_constraints $sdc_file func
+add_tile_hold_margin
 estimate_parasitics -placement
 calibrate_clock_wires
 report_stage_timing 4_1_tree

@@ -99,6 +99,7 @@ read_top_timing_views
 read_db $build_dir/5_route.odb
 set ::clock_tree_built 1
 read_constraints $sdc_file func
+add_tile_hold_margin
 # Layer resistance and capacitance, which the slew repair needs for the
 # length of wire that a buffer drives; timing uses the extracted wires
 set_wire_parasitics

@@ -10,6 +10,7 @@ read_top_timing_views
 read_db $build_dir/4_clock.odb
 set ::clock_tree_built 1
 read_constraints $sdc_file func
+add_tile_hold_margin
 set_wire_parasitics
 calibrate_clock_wires
 set_dont_use $dont_use_cells

@@ -45,6 +45,15 @@ proc read_top_timing_views {{corners {slow fast}}} {
 }
 
 
+# Ask the hold repairs for 15 ps more than the constraints' 10 ps at the
+# tiles' clock pins. The tiles' registers stand 25 to 33 ps after the top's
+# flops at FF, and in run signoff-5 flat timing read -12.6 ps of hold at FF
+# across the tile boundary where the tile's view gave +0.7 ps. The sign-off
+# reads the constraints alone.
+proc add_tile_hold_margin {} {
+  set_clock_uncertainty -hold 25 [get_pins u_tile_*/clk]
+}
+
 # Repair slew and capacitance with a tenth in hand, the scan enable's nets
 # included. The case analysis that holds scan_en at 0 makes them constant,
 # which repair_design passes over, and in run top-8 the clock gates' SE pins

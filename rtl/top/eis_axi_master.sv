@@ -5,6 +5,7 @@ module eis_axi_master
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
   output logic         axi_arvalid,
   input  logic         axi_arready,
@@ -80,6 +81,14 @@ module eis_axi_master
   logic        ar_clk;
   logic [9:0]  reads_owed;
 
+  // The valids and readies at the port are reset from the rst_n pin as
+  // well as from the west-edge reset register, so that they are low from the
+  // first clk edge that samples rst_n low, as AXI4 asks of a master in
+  // reset. The rest of the master follows one edge later.
+  logic port_reset_n;
+
+  assign port_reset_n = rst_n && port_rst_n;
+
   // A read counts as issued once it is in the address register, which holds
   // it until axi_arready. The sources wait outside, so a read that has not
   // been issued can still be withdrawn, as an abort needs. The register takes
@@ -103,7 +112,7 @@ module eis_axi_master
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_reset_n) begin
       axi_arvalid <= 1'b0;
     end else if (ar_free) begin
       axi_arvalid <= take_fill || take_gyro;
@@ -276,7 +285,7 @@ module eis_axi_master
   assign r_held = 5'(r_count) + 5'(push_q) + 5'(axi_rready);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_reset_n) begin
       axi_rready <= 1'b0;
     end else begin
       axi_rready <= r_held < 5'(R_DEPTH);
@@ -327,7 +336,7 @@ module eis_axi_master
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_reset_n) begin
       axi_awvalid <= 1'b0;
       axi_wvalid <= 1'b0;
       axi_bready <= 1'b0;
@@ -384,7 +393,7 @@ module eis_axi_master
     r_push |-> 5'(r_count) + 5'(push_q) != 5'(R_DEPTH) || r_pop)
     else $error("R FIFO overflow");
 
-  a_ar_held: assert property (@(posedge clk) disable iff (!rst_n)
+  a_ar_held: assert property (@(posedge clk) disable iff (!port_reset_n)
     $past(axi_arvalid && !axi_arready) |-> axi_arvalid && $stable(axi_araddr) && $stable(axi_arid))
     else $error("read address changed before axi_arready");
 

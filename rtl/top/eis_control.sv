@@ -3,6 +3,7 @@
 module eis_control (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
   input  logic         pclk,
   input  logic         presetn,
@@ -101,6 +102,7 @@ module eis_control (
   eis_regfile u_regfile (
     .clk            (clk),
     .rst_n          (rst_n),
+    .port_rst_n     (port_rst_n),
     .scan_en        (scan_en),
     .apb_req        (apb_req),
     .apb_held_addr  (apb_held_addr),

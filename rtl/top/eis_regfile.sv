@@ -3,6 +3,7 @@
 module eis_regfile (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
   input  logic        apb_req,
   input  logic [11:2] apb_held_addr,
@@ -198,7 +199,6 @@ module eis_regfile (
       status_done <= 1'b0;
       status_aborted <= 1'b0;
       status_axi_error <= 1'b0;
-      irq <= 1'b0;
     end else begin
       job_start <= start_now;
       job_abort <= write_ctrl && command_wdata[1];
@@ -208,11 +208,25 @@ module eis_regfile (
       status_done <= done_set || (status_done && !(write_status && command_wdata[1]));
       status_aborted <= aborted_set || (status_aborted && !(write_status && command_wdata[2]));
       status_axi_error <= axi_error_set || (status_axi_error && !(write_status && command_wdata[3]));
+    end
+  end
+
+  // irq is an output of the macro, so like the AXI valids it is reset from
+  // the rst_n pin as well, and is low from the first clk edge that samples
+  // rst_n low
+  always_ff @(posedge clk) begin
+    if (!(rst_n && port_rst_n)) begin
+      irq <= 1'b0;
+    end else begin
       irq <= |({status_axi_error, status_aborted, status_done} & irq_enable);
     end
   end
 
-  assign status = {status_axi_error, status_aborted, status_done, busy};
+  // The job control clears busy at the edge that pulses done_set or
+  // aborted_set, and the sticky bit follows one edge later, so the pulse
+  // reads as its bit in between: BUSY reads clear only with DONE or ABORTED
+  // set.
+  assign status = {status_axi_error, status_aborted || aborted_set, status_done || done_set, busy};
 
   // Read, shared with the parameter broadcast. No access is taken while the
   // parameter words go out, so the index can be taken over then. The index
@@ -260,6 +274,8 @@ module eis_regfile (
       assign word[index] = {28'h0, status};
     end else if (index == W_IRQ_EN) begin : g_irq_enable
       assign word[index] = {28'h0, irq_enable, 1'b0};
+    end else if (index == W_GYRO_CTRL) begin : g_gyro_ctrl
+      assign word[index] = {shadow[index][31:8], count_clamped};
     end else if (index >= W_SRC_ADDR_LO) begin : g_shadow
       assign word[index] = shadow[index];
     end else begin : g_none
@@ -357,7 +373,7 @@ module eis_regfile (
 
   always_ff @(posedge clk) begin
     if (rst_n && check_on) begin
-      assert (!(core_ack && !ack_q && !request_q)) else $error("acknowledge raised without a request");
+      assert (!(core_ack && !ack_q && !command_q)) else $error("acknowledge raised without a command");
       assert (!(!core_ack && ack_q && request_q)) else $error("acknowledge dropped while requested");
       assert (!(command_valid && (core_ack || command_q))) else $error("second command in one handshake");
       assert (!(command_valid && hold)) else $error("register access during the parameter broadcast");

@@ -97,6 +97,7 @@ module eis_top
   eis_control u_control (
     .clk            (clk),
     .rst_n          (west_rst_n),
+    .port_rst_n     (rst_n),
     .scan_en        (scan_en),
     .pclk           (pclk),
     .presetn        (presetn),
@@ -317,6 +318,7 @@ module eis_top
   eis_axi_master u_axi (
     .clk           (clk),
     .rst_n         (west_rst_n),
+    .port_rst_n    (rst_n),
     .scan_en       (scan_en),
     .axi_arvalid   (axi_arvalid),
     .axi_arready   (axi_arready),

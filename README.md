@@ -34,7 +34,9 @@ the `signoff` command counts as signed off.
   ECO round now routes its change to the end (C21: the routing stage cut
   wires on flop pins at its window edges, and the round removes them
   first): 127 slew buffers and 1,017 hold buffers, 0 markers. Routing,
-  DRC, LVS, the electrical rules and hold now pass. Open: setup -37.9 ps on
+  DRC, LVS, the electrical rules and hold now pass in the sign-off, while
+  flat timing across the hierarchy misses hold by 12.6 ps at FF on a path
+  across the tile boundary. Open: setup -37.9 ps on
   26 endpoints, port skew 70.7 ps against 44.4 ps on `u_axi.u_w_gate`'s
   328 registers (C4), VSS drop 2.14% against 2% at the gyro table's SRAM
   (C5), and the record check, whose figures are `signoff-3u`'s.
@@ -86,7 +88,7 @@ on the release commit `3778efd`; older runs are named in the last column.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C, 5% OCV | 0.888 ns | tile, routed, after its ECO round, extracted: WNS +7.9 ps, hold +7.8 ps at FF; the sign-off's slack check passes | `signoff-5` |
-| top timing | 0.888 ns | routed, after its ECO round, the sign-off's extraction: WNS -37.9 ps on 26 of 42,200 endpoints (`axi_rdata[176]` to `u_axi` read data, missed); hold met at every corner (+0.7 ps) | `signoff-5` |
+| top timing | 0.888 ns | routed, after its ECO round, the sign-off's extraction: WNS -37.9 ps on 26 of 42,200 endpoints (`axi_rdata[176]` to `u_axi` read data, missed); hold +0.7 ps in the sign-off, which times each tile by its Liberty view, and -12.6 ps at FF in flat timing across the hierarchy, in `func` and `shift`, on a path across the tile boundary (missed) | `signoff-5`, `make flat-timing` in `signoff-5` |
 | throughput | at least 1.272 samples a cycle | 1.309 (`workload` bench run, 200-cycle read latency) | `signoff run --only bench` |
 | tile size | about 25,000 cells | 42,194 cells from synthesis at `CYCLES_PER_SAMPLE` 4, 45,906 routed | `tile-7` |
 | top's own logic | about 16,000 cells | 46,279 from synthesis, 51,553 placed | `top-3` |
