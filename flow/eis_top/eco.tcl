@@ -167,9 +167,12 @@ if {$markers > $marker_limit} {
   # stop with DPL-0036 on a buffer that it put over a tile, so its changes
   # are legalized again here with a longer reach.
   global_route -start_incremental
+  # Repair setup with 20 ps in hand, since the repair times its new nets
+  # without wires: in run signoff-5 its estimate read +2.4 ps and the
+  # round's extraction -18.9 ps
   set steps {repair_design_with_scan_enable {repair_timing -hold -hold_margin 5 -max_buffer_percent 50}}
   if {$setup_slack < 0} {
-    set steps [linsert $steps 1 {repair_timing -setup -skip_pin_swap}]
+    set steps [linsert $steps 1 {repair_timing -setup -setup_margin 20 -skip_pin_swap}]
   }
   foreach step $steps {
     if {[catch $step message] && ![string match *DPL-0036* $message]} {
