@@ -12,7 +12,8 @@
     "data": ["tests/cases"],
     "instance": "dut.u_tile_0",
     "plusargs": ["+test=basic", "+test=fullwidth", "+test=conflict", "+test=farfill", "+test=workload",
-                 "+test=apb_reset", "+test=abort", "+test=reset_midjob", "+test=yaw180", "+test=awstall"]
+                 "+test=apb_reset", "+test=abort", "+test=reset_midjob", "+test=yaw180", "+test=awstall",
+                 "+test=status_readback", "+test=reset_edges"]
   },
   "spec": "doc/specification.rst",
   "model": "model/eis_model.py",

@@ -14,7 +14,8 @@
     "inc": [],
     "data": ["tests/cases"],
     "plusargs": ["+test=basic", "+test=fullwidth", "+test=conflict", "+test=farfill", "+test=workload",
-                 "+test=apb_reset", "+test=abort", "+test=reset_midjob", "+test=yaw180", "+test=awstall"]
+                 "+test=apb_reset", "+test=abort", "+test=reset_midjob", "+test=yaw180", "+test=awstall",
+                 "+test=status_readback", "+test=reset_edges"]
   },
   "spec": "doc/specification.rst",
   "model": "model/eis_model.py",

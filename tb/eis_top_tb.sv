@@ -14,6 +14,7 @@ module eis_top_tb;
   localparam logic [11:0] REG_SRC_SIZE = 12'h01C;
   localparam logic [11:0] REG_DST_STRIDE = 12'h028;
   localparam logic [11:0] REG_DST_SIZE = 12'h02C;
+  localparam logic [11:0] REG_SRC_CX = 12'h044;
   localparam logic [11:0] REG_GYRO_CTRL = 12'h05C;
   localparam logic [11:0] REG_ROW_OFFSET = 12'h060;
   localparam logic [31:0] ID_VALUE = 32'h4549_0001;
@@ -194,6 +195,7 @@ module eis_top_tb;
   longint start_cycle;
   bit     idle_watch;
   bit     irq_q;
+  longint irq_rise_cycle;
   int     enc_seen_in_reset;
 
   // case registers
@@ -206,6 +208,7 @@ module eis_top_tb;
   logic [31:0] written_value [logic [11:0]];
   logic [31:0] reset_value [12'h100];
   real         rst_rise_time;
+  longint      pclk_cycles;
 
   task automatic fail(string text);
     errors++;
@@ -241,12 +244,10 @@ module eis_top_tb;
     return value;
   endfunction
 
-  // Generate the clocks
+  // Generate the clocks, clk once the run has chosen its period
   initial begin
-    if (!$value$plusargs("period_ns=%f", period_ns)) begin
-      period_ns = 0.888;
-    end
     clk = 0;
+    wait (period_ns > 0.0);
     forever begin
       #(period_ns / 2.0);
       clk = ~clk;
@@ -260,6 +261,12 @@ module eis_top_tb;
       #(PCLK_NS / 2.0);
       pclk = ~pclk;
     end
+  end
+
+  // Count pclk cycles at the falling edge, so that the count is settled at
+  // every rising edge
+  always @(negedge pclk) begin
+    pclk_cycles++;
   end
 
   // Drive the through-bus with random words
@@ -296,6 +303,9 @@ module eis_top_tb;
   // Watch irq, hangs and the run's length
   always @(posedge clk) begin
     irq_q <= irq;
+    if (irq && !irq_q) begin
+      irq_rise_cycle = u_mem.cycle;
+    end
     if (idle_watch && irq && !irq_q && !u_mem.idle()) begin
       fail($sformatf("irq raised with %0d reads, %0d W beats and %0d write responses owed",
                      u_mem.reads_owed(), u_mem.w_owed(), u_mem.b_owed()));
@@ -432,10 +442,23 @@ module eis_top_tb;
     endcase
   endfunction
 
+  // Readable value of a written word; GYRO_COUNT reads clamped to 2 to 128
+  function automatic logic [31:0] read_value(logic [11:0] addr, logic [31:0] value);
+    logic [31:0] readable = value & rw_mask(addr);
+    if (addr == REG_GYRO_CTRL) begin
+      if (readable[7:0] < 8'd2) begin
+        readable[7:0] = 8'd2;
+      end else if (readable[7:0] > 8'd128) begin
+        readable[7:0] = 8'd128;
+      end
+    end
+    return readable;
+  endfunction
+
   // The low five bits of the base addresses may read 0 or as written.
   function automatic bit rw_match(logic [11:0] addr, logic [31:0] got, logic [31:0] value);
     logic [31:0] mask = rw_mask(addr);
-    if ((got & mask) != (value & mask)) begin
+    if ((got & mask) != read_value(addr, value)) begin
       return 0;
     end
     if (addr == 12'h010 || addr == 12'h020 || addr == 12'h054) begin
@@ -1201,7 +1224,8 @@ module eis_top_tb;
     reg_read(addr, previous);
     do begin
       value = $urandom & rw_mask(addr);
-    end while (value == (previous & rw_mask(addr)) || value == (reset_value[addr] & rw_mask(addr)));
+    end while (read_value(addr, value) == (previous & rw_mask(addr))
+               || read_value(addr, value) == (reset_value[addr] & rw_mask(addr)));
     @(posedge clk);
     #(CLK_DRIVE_NS);
     rst_n = 0;
@@ -1221,7 +1245,7 @@ module eis_top_tb;
     rst_rise_time = $realtime;
     @(posedge pclk);
     access_after_reset("long rst_n", 0, addr, '0, got);
-    if ((got & rw_mask(addr)) == value) begin
+    if ((got & rw_mask(addr)) == read_value(addr, value)) begin
       fail($sformatf("write during rst_n took effect at 0x%03h", addr));
     end
 
@@ -1280,6 +1304,330 @@ module eis_top_tb;
     void'(u_mem.check_plane("job across presetn"));
   endtask
 
+  // STATUS around the end of a job and of an abort
+
+  // Run one job with the responses that its end waits for held: the write
+  // responses of a job that runs to DONE, or the read data owed at an ABORT
+  // 300 cycles after START. Counting from one pclk edge, release them at
+  // the given clk edge and start a STATUS read at the given pclk edge. A
+  // negative read edge leaves the read out.
+  task automatic status_trial(string label, bit abort, int release_edge, int read_edge,
+                              output logic [31:0] status, output int irq_delay);
+    logic [31:0] first;
+    longint released;
+    bit slverr;
+    bit cut;
+    int beats = u_mem.beats_above_row(1 << 13);
+    status = '0;
+    u_mem.clear_plane();
+    reg_write(REG_IRQ_EN, DONE | ABORTED | AXI_ERROR);
+    u_mem.clear_counts();
+    u_mem.set_holds(0, 0, 0, abort, !abort);
+    reg_write(REG_CTRL, 32'h1);
+    progress_cycle = u_mem.cycle;
+    progress_mark = 0;
+    reg_read(REG_STATUS, first);
+    if (first != BUSY) begin
+      fail($sformatf("%s: STATUS 0x%08h after START, expected BUSY alone", label, first));
+    end
+
+    // wait until the held responses are all that is owed
+    if (abort) begin
+      wait_clk(300);
+      if (u_mem.reads_owed() == 0) begin
+        fail($sformatf("%s: no read owed at the ABORT", label));
+      end
+      reg_write(REG_CTRL, 32'h2);
+    end else begin
+      while (u_mem.writes_done < beats) begin
+        @(posedge clk);
+        check_progress(label);
+      end
+    end
+    wait_clk(100);
+
+    // release and read
+    @(posedge pclk);
+    fork
+      begin
+        repeat (release_edge) @(posedge clk);
+        #(CLK_DRIVE_NS);
+        u_mem.set_holds(0, 0, 0, 0, 0);
+        released = u_mem.cycle;
+      end
+      if (read_edge >= 0) begin
+        repeat (read_edge) @(posedge pclk);
+        apb_access(0, REG_STATUS, '0, status, slverr, cut);
+      end
+    join
+    wait_irq(label);
+    finish_job(label, abort ? ABORTED : DONE);
+    irq_delay = int'(irq_rise_cycle - released);
+    if (!abort) begin
+      void'(u_mem.check_plane(label));
+    end
+  endtask
+
+  // Step the release one clk cycle at a time against a read. With clk at
+  // twice the frequency of pclk, a read started on pclk edge r samples
+  // STATUS in the cycle in which BUSY has just cleared when irq rises on
+  // clk edge 2r + 7. Every read must find BUSY alone or the end's bit alone.
+  task automatic status_sweep(string label, bit abort, int span);
+    logic [31:0] status;
+    logic [31:0] ended = abort ? ABORTED : DONE;
+    int irq_delay;
+    int measured;
+    int read_edge;
+    int centre;
+    int busy_reads = 0;
+    int end_reads = 0;
+    status_trial(label, abort, 1, -1, status, measured);
+    read_edge = measured / 2 + 1;
+    centre = 2 * read_edge + 7 - measured;
+    $display("bench: status_edge: %s: irq rises %0d clk cycles after the release", label, measured);
+    for (int release_edge = centre - span; release_edge <= centre + span; release_edge++) begin
+      status_trial(label, abort, release_edge, read_edge, status, irq_delay);
+      $display("bench: status_edge: %s: release at clk edge %0d, read at pclk edge %0d: 0x%08h, irq %0d later",
+               label, release_edge, read_edge, status, irq_delay);
+      if (status == BUSY) begin
+        busy_reads++;
+      end else if (status == ended) begin
+        end_reads++;
+      end else begin
+        fail($sformatf("%s: STATUS reads 0x%08h with the release on clk edge %0d, after BUSY was seen",
+                       label, status, release_edge));
+      end
+    end
+    if (busy_reads == 0 || end_reads == 0) begin
+      fail($sformatf("%s: the reads did not cross the end (%0d read BUSY, %0d read 0x%08h)",
+                     label, busy_reads, end_reads, ended));
+    end
+  endtask
+
+  // R and B come in every cycle once released, so that the end follows the
+  // release by a fixed number of cycles
+  task automatic test_status_edge();
+    moderate_memory();
+    u_mem.configure(20, 60, 80, 80, 80, 100, 100, 4);
+    load_case("shallow1");
+    program_case();
+    status_sweep("job end", 0, 1);
+    status_sweep("abort", 1, 2);
+  endtask
+
+  // GYRO_CTRL read back
+
+  task automatic check_gyro_ctrl(string when, logic [31:0] expected);
+    logic [31:0] got;
+    reg_read(REG_GYRO_CTRL, got);
+    if (got != expected) begin
+      fail($sformatf("GYRO_CTRL reads 0x%08h %s, expected 0x%08h", got, when, expected));
+    end
+  endtask
+
+  task automatic test_gyro_count();
+    logic [7:0] counts [9] = '{8'd0, 8'd1, 8'd2, 8'd3, 8'd127, 8'd128, 8'd129, 8'd200, 8'd255};
+    logic [7:0] reads [9] = '{8'd2, 8'd2, 8'd2, 8'd3, 8'd127, 8'd128, 8'd128, 8'd128, 8'd128};
+    logic [31:0] value;
+    check_gyro_ctrl("after reset", 32'h0000_0002);
+    foreach (counts[i]) begin
+      value = {16'h1234, 8'h00, counts[i]};
+      reg_write(REG_GYRO_CTRL, value);
+      check_gyro_ctrl($sformatf("after writing 0x%08h", value), {16'h1234, 8'h00, reads[i]});
+    end
+    $display("bench: gyro_count: %0d counts written and read back", $size(counts));
+    reset_core();
+    check_gyro_ctrl("after rst_n", 32'h0000_0002);
+  endtask
+
+  // AXI port and irq in rst_n
+
+  function automatic logic [5:0] port_levels();
+    return {irq, axi_bready, axi_rready, axi_wvalid, axi_awvalid, axi_arvalid};
+  endfunction
+
+  function automatic string port_names(logic [5:0] levels);
+    string names [6] = '{"axi_arvalid", "axi_awvalid", "axi_wvalid", "axi_rready", "axi_bready", "irq"};
+    string text = "";
+    for (int i = 0; i < 6; i++) begin
+      if (levels[i]) begin
+        text = (text == "") ? names[i] : {text, ", ", names[i]};
+      end
+    end
+    return text;
+  endfunction
+
+  // Drive rst_n low just after a clk edge. The outputs must be low after
+  // the first edge that samples it, and stay low while it is held.
+  task automatic port_reset_check(string label, logic [5:0] expect_high);
+    logic [5:0] at_fall;
+    logic [5:0] levels;
+    bit reported = 0;
+    @(posedge clk);
+    fork
+      core_reset_pulse();
+      begin
+        #(CLK_DRIVE_NS / 2.0);
+        at_fall = port_levels();
+        if ((at_fall & expect_high) != expect_high) begin
+          fail($sformatf("port_reset: %s: %s low when rst_n fell", label, port_names(expect_high & ~at_fall)));
+        end
+        for (int edge_index = 1; edge_index <= RST_CLK_CYCLES; edge_index++) begin
+          @(posedge clk);
+          @(negedge clk);
+          levels = port_levels();
+          if (levels != 0 && !reported) begin
+            fail($sformatf("port_reset: %s: %s high after clk edge %0d of rst_n", label, port_names(levels),
+                           edge_index));
+            reported = 1;
+          end
+        end
+      end
+    join
+    repeat (4) @(posedge pclk);
+    $display("bench: port_reset: %s: %s high when rst_n fell", label, port_names(at_fall));
+  endtask
+
+  // Abort a job at once and leave ABORTED set, so that irq stays high
+  // through the next job
+  task automatic raise_irq(string label);
+    u_mem.clear_plane();
+    start_job(ABORTED);
+    reg_write(REG_CTRL, 32'h2);
+    wait_irq(label);
+    u_mem.clear_plane();
+  endtask
+
+  task automatic wait_port(string label, bit write);
+    while (write ? !(axi_awvalid && axi_wvalid) : !axi_arvalid) begin
+      @(posedge clk);
+      check_progress(label);
+    end
+    wait_clk(4);
+  endtask
+
+  task automatic test_port_reset();
+    moderate_memory();
+    load_case("shallow1");
+
+    // ARREADY low with ARVALID high
+    program_case();
+    raise_irq("port_reset");
+    u_mem.set_holds(1, 0, 0, 0, 0);
+    reg_write(REG_CTRL, 32'h1);
+    wait_port("port_reset AR", 0);
+    port_reset_check("AR held", 6'b111001);
+    u_mem.set_holds(0, 0, 0, 0, 0);
+
+    // AWREADY and WREADY low with AWVALID and WVALID high
+    program_case();
+    raise_irq("port_reset");
+    u_mem.set_holds(0, 1, 1, 0, 0);
+    reg_write(REG_CTRL, 32'h1);
+    wait_port("port_reset AW and W", 1);
+    port_reset_check("AW and W held", 6'b110110);
+    u_mem.set_holds(0, 0, 0, 0, 0);
+
+    // a whole job after the resets
+    program_case();
+    u_mem.clear_plane();
+    run_job("shallow1 after rst_n");
+  endtask
+
+  // presetn while the core may take the access
+
+  // Write SRC_CX and assert presetn so that the first pclk edge that
+  // samples it comes the given number of pclk cycles after the write's
+  // setup phase. The core may have taken the write, so SRC_CX must read the
+  // old or the new value, and later accesses must complete.
+  task automatic presetn_write(string label, int delay, logic [31:0] old_value, logic [31:0] new_value,
+                               ref int taken, ref int cut_count);
+    logic [31:0] got;
+    bit slverr;
+    bit cut;
+    fork
+      apb_access(1, REG_SRC_CX, new_value, got, slverr, cut);
+      begin
+        repeat (delay) @(posedge pclk);
+        apb_reset_pulse();
+      end
+    join
+    @(posedge pclk);
+    reg_read(REG_SRC_CX, got);
+    if (got == new_value) begin
+      taken += cut;
+    end else if (!cut || got != old_value) begin
+      fail($sformatf("%s: SRC_CX reads 0x%08h after a write of 0x%08h%s, 0x%08h before", label, got,
+                     new_value, cut ? " cut by presetn" : "", old_value));
+    end
+    cut_count += cut;
+    $display("bench: presetn_taken: %s: write %s, SRC_CX reads 0x%08h", label,
+             cut ? "cut by presetn" : "completed", got);
+    reg_write(REG_SRC_CX, old_value);
+    reg_read(REG_SRC_CX, got);
+    if (got != old_value) begin
+      fail($sformatf("%s: SRC_CX reads 0x%08h after writing 0x%08h", label, got, old_value));
+    end
+  endtask
+
+  // Start a job and queue the write behind START, where it waits for the
+  // parameter broadcast. The job is aborted, or runs to its end and is
+  // checked.
+  task automatic presetn_during_broadcast(int delay, int phase, bit complete, logic [31:0] old_value,
+                                          logic [31:0] new_value, ref int taken, ref int cut_count);
+    string label = $sformatf("broadcast, delay %0d, phase %0d", delay, phase);
+    logic [31:0] unused;
+    bit slverr;
+    bit cut;
+    u_mem.clear_plane();
+    reg_write(REG_IRQ_EN, DONE | ABORTED | AXI_ERROR);
+    u_mem.clear_counts();
+    do begin
+      @(posedge pclk);
+    end while (pclk_cycles % 24 != phase);
+    apb_access(1, REG_CTRL, 32'h1, unused, slverr, cut);
+    progress_cycle = u_mem.cycle;
+    progress_mark = 0;
+    presetn_write(label, delay, old_value, new_value, taken, cut_count);
+    if (!complete) begin
+      reg_write(REG_CTRL, 32'h2);
+    end
+    wait_irq(label);
+    finish_job(label, complete ? DONE : ABORTED);
+    if (complete) begin
+      void'(u_mem.check_plane(label));
+    end
+  endtask
+
+  task automatic test_presetn_taken();
+    logic [31:0] case_cx;
+    logic [31:0] new_cx;
+    int taken = 0;
+    int cut_count = 0;
+    moderate_memory();
+    load_case("shallow1");
+    program_case();
+    case_cx = case_register(REG_SRC_CX) & 32'h0003_FFFF;
+    new_cx = case_cx ^ 32'h0001_5555;
+
+    // At 0.96 ns the pattern of pclk against clk repeats every 24 pclk
+    // cycles, and phases 0 to 4 step the pclk edge through a clk cycle in
+    // 0.2 ns steps
+    for (int delay = 1; delay <= 3; delay++) begin
+      for (int phase = 0; phase <= 4; phase++) begin
+        presetn_during_broadcast(delay, phase, 0, case_cx, new_cx, taken, cut_count);
+      end
+    end
+
+    // run one job to its end across a withdrawn write
+    presetn_during_broadcast(2, 3, 1, case_cx, new_cx, taken, cut_count);
+    $display("bench: presetn_taken: %0d writes cut by presetn, %0d of them taken by the core",
+             cut_count, taken);
+    if (taken == 0) begin
+      fail("presetn_taken: no write cut by presetn was taken by the core as the broadcast ended");
+    end
+  endtask
+
   initial begin
     // Hold the design's assertions off until the first reset has reached
     // every unit. Their disable conditions come from the reset pipeline's
@@ -1302,12 +1650,23 @@ module eis_top_tb;
     isp_data = '0;
     scan_en = 0;
     scan_in = '0;
-    if (!$value$plusargs("period_ns=%f", period_ns)) begin
-      period_ns = 0.888;
-    end
     if (!$value$plusargs("test=%s", test)) begin
       test = "basic";
     end
+
+    // status_readback runs clk at exactly twice the frequency of pclk, so
+    // that every pclk edge meets clk at the same phase. reset_edges needs a
+    // clk period at which a withdrawn request can reach the core as the
+    // broadcast ends.
+    case (test)
+      "status_readback": period_ns = PCLK_NS / 2.0;
+      "reset_edges": period_ns = 0.96;
+      default: begin
+        if (!$value$plusargs("period_ns=%f", period_ns)) begin
+          period_ns = 0.888;
+        end
+      end
+    endcase
     if (!$value$plusargs("cases=%s", cases_dir)) begin
       cases_dir = "tests/cases";
     end
@@ -1319,7 +1678,7 @@ module eis_top_tb;
     // Bound each run at about twice its length
     case (test)
       "workload": max_cycles = 60000;
-      "apb_reset", "abort": max_cycles = 50000;
+      "apb_reset", "abort", "status_readback", "reset_edges": max_cycles = 50000;
       default: max_cycles = 30000;
     endcase
 
@@ -1336,6 +1695,14 @@ module eis_top_tb;
       "reset_midjob": test_reset_midjob();
       "yaw180": test_yaw180();
       "awstall": test_awstall();
+      "status_readback": begin
+        test_gyro_count();
+        test_status_edge();
+      end
+      "reset_edges": begin
+        test_port_reset();
+        test_presetn_taken();
+      end
       default: fail($sformatf("unknown test %s", test));
     endcase
     wait_clk(20);

@@ -6,7 +6,8 @@ cd "$(dirname "$0")/.."
 
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-  runs=(basic fullwidth conflict farfill workload apb_reset abort reset_midjob yaw180 awstall)
+  runs=(basic fullwidth conflict farfill workload apb_reset abort reset_midjob yaw180 awstall
+        status_readback reset_edges)
 fi
 
 build=${BENCH_BUILD:-build/bench}

@@ -202,9 +202,12 @@ tile-checks: $(TILE)/3_place.odb
 	@$(run) eis_tile/floorplan_check $(TILE)/logs/floorplan_check.log \
 	  env $(tile_env) CHECK_DATABASE=$(TILE)/3_place.odb $(openroad_run) flow/checks/floorplan_check.tcl
 
-# The same checks of the final tile, after routing and any ECO
+# The same checks of the final tile, after routing and any ECO, and the
+# slice check of the routed tile before its ECO round
 .PHONY: tile-final-checks
 tile-final-checks: $(TILE)/6_final.odb
+	@$(run) eis_tile/slice_check_route $(TILE)/logs/slice_check_route.log \
+	  env $(tile_env) CHECK_DATABASE=$(TILE)/5_route.odb $(openroad_run) flow/checks/slice_check.tcl
 	@$(run) eis_tile/slice_check_final $(TILE)/logs/slice_check_final.log \
 	  env $(tile_env) CHECK_DATABASE=$(TILE)/6_final.odb $(openroad_run) flow/checks/slice_check.tcl
 	@$(run) eis_tile/floorplan_check_final $(TILE)/logs/floorplan_check_final.log \
