@@ -302,7 +302,9 @@ lengths), which the table sums up.
    * - ``rst_n``
      - 24 ``clk`` cycles and 4 ``pclk`` cycles
      - The core, the tiles and the AXI master go idle and abandon their
-       transactions. The APB side refuses accesses with ``apb_slverr`` until
+       transactions, and the register file returns to its reset values. The
+       AXI valids and readies and ``irq`` are low from the first ``clk`` edge
+       that samples ``rst_n`` low. The APB side refuses accesses with ``apb_slverr`` until
        it has seen the reset end. The through-bus keeps running.
    * - ``presetn``
      - 4 ``pclk`` cycles and 8 ``clk`` cycles

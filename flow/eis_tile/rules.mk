@@ -16,8 +16,10 @@ TILE_ROUTE_THREADS := 14
 common_tcl := flow/common/platform.tcl flow/common/setup.tcl
 tile_setup := $(common_tcl) flow/eis_tile/setup.tcl flow/eis_tile/eis_tile.sdc /opt/signoff/sdc.tcl
 
+# The stamp hashes the RTL that the design file lists, not the design file,
+# whose bench runs synthesis does not read
 $(TILE)/1_synth.sum: FORCE
-	@$(checksum) $@ $(TILE_DESIGN) $(TILE_RTL) flow/common/platform.tcl flow/common/synth.tcl flow/eis_tile/synth.tcl
+	@$(checksum) $@ $(TILE_RTL) flow/common/platform.tcl flow/common/synth.tcl flow/eis_tile/synth.tcl
 
 $(TILE)/1_synth.v: $(TILE)/1_synth.sum
 	@$(run) eis_tile/1_synth $(TILE)/logs/1_synth.log \

@@ -36,8 +36,10 @@ top_views := $(top_tile_lef) $(top_tile_libs)
 top_flow_env := $(top_env) THREADS=$(TOP_THREADS) $(call tile_view_env,$(TOP_TILE_VIEWS))
 
 # Synthesis
+# The stamp hashes the RTL that the design file lists, not the design file,
+# whose bench runs synthesis does not read
 $(TOP)/1_synth.sum: $(EIS_TILE_LIB_SLOW) FORCE
-	@$(checksum) $@ $(TOP_DESIGN) $(TOP_RTL) $(EIS_TILE_LIB_SLOW) flow/common/platform.tcl flow/common/synth.tcl flow/eis_top/synth.tcl
+	@$(checksum) $@ $(TOP_RTL) $(EIS_TILE_LIB_SLOW) flow/common/platform.tcl flow/common/synth.tcl flow/eis_top/synth.tcl
 
 $(TOP)/1_synth.v: $(TOP)/1_synth.sum
 	@$(run) eis_top/1_synth $(TOP)/logs/1_synth.log \
