@@ -266,9 +266,16 @@ it. The state says whether it is fixed, and by which run.
        ``u_combiner`` and ``u_control``) and hold at FF from -21.0 to
        -8.0 ps. The repair times the new buffers' nets without wires, so
        its own estimate (+2.4 ps, +5.0 ps) reads better than the
-       extraction. Open at the top, on those residues.
+       extraction. It now repairs setup with 20 ps in hand (commit
+       ``01ef339``), and in ``rebuild-1`` took the extracted route from
+       -62.3 to +3.2 ps, which the sign-off reads as setup met at every
+       corner. Two hold endpoints stay 3.4 ps short at FF in the sign-off,
+       ``isp_data`` inputs into the through-bus's first registers, which the
+       round had repaired with 5 ps in hand; those registers now get 20 ps
+       more (commit ``aefc274``, run ``rebuild-2``). Open at the top on that
+       hold residue.
      - runs ``signoff-2``, ``eco-1``, ``eco-2``, ``ndr-1``, ``eco-5``,
-       ``signoff-4``, ``signoff-5``
+       ``signoff-4``, ``signoff-5``, ``rebuild-1``
    * - C7
      - 181 top pins miss the slew limit, led by the SE pins of clock gates
        outside the scan-enable tree, and 26 tile pins by up to 28 ps.
@@ -319,9 +326,14 @@ it. The state says whether it is fixed, and by which run.
        side by side, commit ``c890baf``).
        Open until a whole run has ended within six hours without help.
        Run ``signoff-5`` ended in 6 hours 5 minutes without help, 82
-       minutes of them in the top's ECO round, which ran to its end. Open.
+       minutes of them in the top's ECO round, which ran to its end. On
+       the present machine the same stage targets (run ``rebuild-1``) took
+       2 hours 56 minutes to the top's views and 3 hours 43 minutes to the
+       end of the top's sign-off, with the top's route at 54 minutes and
+       its ECO round at 44. Open until ``make signoff`` itself ends within
+       six hours.
      - runs ``signoff-1``, ``signoff-2``, ``top-10c``, ``ndr-1``,
-       ``signoff-4``
+       ``signoff-4``, ``rebuild-1``
    * - C10
      - CI took 49 to 61 minutes, its steps one after another.
      - minor
@@ -407,8 +419,19 @@ scripts against the records.
        from the top's flops at SS, +18.9 to +55.8 ps at TT and +27.1 to
        +59.2 ps at FF, with ``u_tile_3`` about 30 ps behind the other seven
        at every corner, and the worst hold miss at FF of flat timing
-       (-33.3 ps) crosses the boundary. Open.
-     - runs ``top-9b``, ``top-10a``, ``own-3``
+       (-33.3 ps) crosses the boundary. In ``rebuild-1`` the clock stage
+       puts the tiles' registers at 560.4 to 562.8 ps against the top's
+       mean of 559.8 ps at SS, and at 387.4 to 389.7 ps against 354.9 ps
+       at FF. Routed and extracted they stand +2.4 to +16.9 ps from the
+       top's flops at SS, +14.1 to +29.0 ps at TT and +22.2 to +37.6 ps at
+       FF. The spread between the corners, about 21 ps, is wider than the
+       20 ps window, so no aim at one corner meets all three: the top's
+       path to its flops holds the delay cells of its gate groups, which
+       shrink more from SS to FF than the trunk's wires to the tiles and
+       the tile's own tree. Meeting it needs the tiles' branches and the
+       top's groups built from the same kind of delay. The hold repairs
+       keep 15 ps more at the tiles' clock pins (C26). Open.
+     - runs ``top-9b``, ``top-10a``, ``own-3``, ``rebuild-1``
    * - C16
      - The through-bus stages are fenced in exclusive regions 12 um wide,
        which keep the stages' gated clock trees and repair buffers out.
@@ -553,13 +576,14 @@ scripts against the records.
        (commit ``90b92af``, trial ``pdn-1``), so that each M3 pad is 0.054
        to 0.076 um wide and takes 2 or 3 tracks instead of 8. One cut
        would leave an M3 pad of 0.000612 um2 against the layer's minimum
-       area of 0.000666 um2. Not yet routed. In ``signoff-5``, still with
-       the full-width stacks, the route ended with 15 markers (8 M3
-       shorts), and the ECO round's routing, which works on every region
-       with a marker, cleared them to 0. Open until a route without the
-       ECO round's help ends clean.
+       area of 0.000666 um2. In ``signoff-5``, still with the full-width
+       stacks, the route ended with 15 markers (8 M3 shorts), which only
+       the ECO round's routing cleared. With the two-cut stacks the top's
+       route in ``rebuild-1`` ends at 0 markers after iteration 6 in 54
+       minutes at 10 threads (iteration 1: 427 M3 shorts against 2,175),
+       and the sign-off passes routing, DRC and LVS. Fixed.
      - runs ``signoff-3`` (routing iteration 1, read from the router's
-       report and the global-routed database), ``signoff-4``
+       report and the global-routed database), ``signoff-4``, ``rebuild-1``
    * - C23
      - The top's detailed routing in ``signoff-3`` ends after iteration 6
        with 123 markers. 114 of them are ``Rect Only`` shapes on M4, M5, M6
@@ -625,4 +649,25 @@ scripts against the records.
        built with both, the deck judges no marker on the 330 of 1,650
        windows that it drew (run ``signoff-4d``). Fixed.
      - runs ``signoff-3u`` (the deck's marker list), ``signoff-4d``
+   * - C26
+     - Flat timing of ``signoff-5`` missed hold by 12.6 ps at FF on a path
+       across the tile boundary, while the top's sign-off, which times each
+       tile by its Liberty view, read +0.7 ps.
+     - serious
+     - ``write_timing_model`` writes the tile's views without the tile's
+       5% derates: the fast view is the same byte for byte with and
+       without them (probe on ``rebuild-1``'s clock-stage tile). A path into
+       a tile therefore reads the tile's own tree (about 170 ps at FF) and
+       input paths at their nominal delay in the views, and about 9 ps
+       later in flat timing. The top's hold repairs at the clock stage,
+       global route and ECO round now see 25 ps of hold uncertainty at the
+       tiles' clock pins instead of 10 ps (commit ``16eedbc``); the
+       sign-off reads the constraints alone. With the clock propagated the
+       views' constraints are used as written at each corner. Before the
+       tree, with both corners loaded, the top's timer takes the slow
+       view's clock tree delay at the fast corner (261.3 against 170.8 ps),
+       which no repair reads. Flat timing on ``rebuild-1`` misses hold by
+       0.5 ps at FF on 2 endpoints into ``u_tile_4``, whose ``clk`` pin
+       the route left 14 ps after the others'. Open.
+     - run ``rebuild-1``, probes on its floorplan and clock-stage tile
 

@@ -561,3 +561,23 @@ tile's abstract. The tile's ``tile-5`` row gives its extracted figures.
      - 0 (sign-off: routing, DRC and LVS pass)
      - 12,168
      - *make signoff from an empty build folder*
+   * - rebuild-1
+     - eis_tile, by the stage targets from an empty ``build/``, the RTL repair's commits
+     - ``SIGNOFF PASS``, 28 checks
+     - +7.9
+     - 0.00
+     - 7.8
+     - 0
+     - 0 (sign-off: routing, DRC and LVS pass)
+     - 8,153
+     - *make signoff from an empty build folder*
+   * - rebuild-1
+     - eis_top, the same run
+     - routed to 0 markers, ECO round to 0; ``SIGNOFF FAIL``: 26 passed; failed: record (pending row only); open: slack (hold), clocks, ir
+     - +3.2
+     - 0.00
+     - -3.4
+     - 0
+     - 0 (sign-off: routing, DRC and LVS pass)
+     - 12,211
+     - *make signoff from an empty build folder*

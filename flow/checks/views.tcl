@@ -33,10 +33,12 @@ proc corner_libraries {corner} {
           if {$count == 0} {
             error "$lib has no clock gate arc to mend"
           }
-          set file [open $copy.tmp w]
+          # Sessions side by side may mend the same file, so each writes a
+          # copy of its own and moves it into place
+          set file [open $copy.[pid].tmp w]
           puts -nonewline $file $text
           close $file
-          file rename -force $copy.tmp $copy
+          file rename -force $copy.[pid].tmp $copy
         }
         set lib $copy
       }

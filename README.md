@@ -10,36 +10,44 @@ through-bus.
 
 ![eis_top after detailed routing](runs/pictures/eis_top_route_small.png)
 
-The picture shows `eis_top` after its ECO round (run `signoff-5`, 0
+The picture shows `eis_top` after its ECO round (run `rebuild-1`, 0
 markers), without the power grid, drawn by the final stage: the eight
 tiles in two rows, the spine between them with the 16 cache banks, and the
 west column with the AXI, APB and control logic. The tile, routed clean and
-signed off, is in `runs/pictures/eis_tile_route_signoff3.png` (`signoff-4`
-and `signoff-5` routed it to the same result).
+signed off, is in `runs/pictures/eis_tile_route_signoff3.png` (`signoff-4`,
+`signoff-5` and `rebuild-1` routed it to the same result).
 
 ## Status
 
-The macro is **not signed off**. Release 1.0 is made on commit `3778efd`
-(see Release 1.0), and its top does not sign off. Only `SIGNOFF PASS` from
-the `signoff` command counts as signed off.
+The macro is **not signed off**. Only `SIGNOFF PASS` from the `signoff`
+command counts as signed off.
 
-- **`make signoff` ran on the release commit** from an empty `build/` (run
-  `signoff-5`, 12:41 to 18:47, 6 hours 5 minutes). Its record is in *make signoff
-  from an empty build folder*, section Run signoff-5.
-- **`eis_tile` is signed off** in that run: `SIGNOFF PASS`, 27 checks, as
-  in `signoff-4`. The tile routes to 0 markers, and its ECO round ends with
-  setup +7.9 ps and hold +7.8 ps on the extracted wires.
-- **`eis_top` is not signed off** (`SIGNOFF FAIL`, 22 checks passed). Its
-  detailed routing ends with 15 M3 markers at the rails' stacks (C22). Its
-  ECO round now routes its change to the end (C21: the routing stage cut
-  wires on flop pins at its window edges, and the round removes them
-  first): 127 slew buffers and 1,017 hold buffers, 0 markers. Routing,
-  DRC, LVS, the electrical rules and hold now pass in the sign-off, while
-  flat timing across the hierarchy misses hold by 12.6 ps at FF on a path
-  across the tile boundary. Open: setup -37.9 ps on
-  26 endpoints, port skew 70.7 ps against 44.4 ps on `u_axi.u_w_gate`'s
-  328 registers (C4), VSS drop 2.14% against 2% at the gyro table's SRAM
-  (C5), and the record check, whose figures are `signoff-3u`'s.
+- **The RTL repair of the status read, GYRO_COUNT's read-back, the AXI
+  port's reset and the register file's handshake check is laid out** (run
+  `rebuild-1`, commit `16eedbc` for the RTL and the top's flow through
+  routing, `01ef339` for the top's ECO round). Both levels were built from
+  an empty `build/` by the stage targets that `make signoff` calls, in 2
+  hours 56 minutes to the top's views, and signed off after. Its record is
+  in *make signoff from an empty build folder*, section Run rebuild-1.
+- **`eis_tile` is signed off** in that run: `SIGNOFF PASS`, 28 checks. The
+  tile repeats `signoff-5` exactly: 0 markers, and setup +7.9 ps and hold
+  +7.8 ps on the extracted wires after its ECO round.
+- **`eis_top` is not signed off** (`SIGNOFF FAIL`, 26 checks passed,
+  failed only on the record's pending row, which had nothing left to cover
+  and is removed). Its route ends at 0 markers by itself for the first time
+  (C22), its ECO round routes its change to 0, and setup passes at every
+  corner (+3.2 ps), as do routing, DRC, LVS, the electrical rules, the
+  bench, the mutants and equivalence. Open: hold -3.4 ps at FF on two
+  `isp_data` inputs into the through-bus's first registers, port skew 48.0
+  ps against 44.4 ps on one register (`u_reset.west_rst_n`), clock slew
+  61.2 ps against 60 ps at TT on six registers of one shadow word, and VSS
+  drop 2.14% against 2% at the gyro table's SRAM (C5).
+- **The own checks** on `rebuild-1`'s layouts: utilization, channels,
+  outline, SLVT and `sim-scan` pass; `check-clocks` fails (top skew and
+  the tiles' alignment at TT and FF, the tile's insertion at SS);
+  `flat-timing` and `check-views` fail as the targets table gives.
+- **The last `make signoff` itself** is `signoff-5` on the release commit
+  `3778efd`, 6 hours 5 minutes on the earlier machine.
 
 The RTL is frozen. Later RTL changes need a reason from a report, a review or
 a failing test. The top's outline at freeze is 492.156 x 327.780 um
@@ -62,10 +70,15 @@ the constraints, the project's own checks and the documents of commit
 `3778efd`. The layouts and hand-off views are not committed; `make signoff`
 on that commit builds them, and `make tile-views` and `make top-views`
 write them into `build/eis_tile/views/` and `build/eis_top/views/`. The
-commits after `3778efd` add only the records of the run and changes for
-the next closure run, which the release does not contain.
+commits after `3778efd` add the records of the run, changes for the next
+closure run and the RTL repair of `16eedbc`, none of which the release
+contains. 1.0 therefore still has the four interface faults that the
+repair mends: `STATUS` can read 0 for one cycle at the end of a job or an
+abort, `GYRO_CTRL` reads back the count as written, the AXI valids and
+`irq` stay high for one edge into `rst_n`, and one of the register file's
+checks fires on a legal `presetn` in simulation.
 
-Known limitations of 1.0, each in `signoff/pending` with its figure:
+Known limitations of 1.0, as `signoff/pending` gave them at its release:
 
 - `eis_top` setup: -37.9 ps at SS on 26 of 42,200 endpoints
   (`eis_top:slack`).
@@ -82,14 +95,15 @@ Known limitations of 1.0, each in `signoff/pending` with its figure:
 
 ## Targets and results
 
-The figures of `signoff-5` come from the layouts that `make signoff` built
-on the release commit `3778efd`; older runs are named in the last column.
+The figures of `rebuild-1` come from the layouts of the RTL repair, built
+from an empty `build/` by the stage targets of `make signoff`; older runs
+are named in the last column.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 0.888 ns | tile, routed, after its ECO round, extracted: WNS +7.9 ps, hold +7.8 ps at FF; the sign-off's slack check passes | `signoff-5` |
-| top timing | 0.888 ns | routed, after its ECO round, the sign-off's extraction: WNS -37.9 ps on 26 of 42,200 endpoints (`axi_rdata[176]` to `u_axi` read data, missed); hold +0.7 ps in the sign-off, which times each tile by its Liberty view, and -12.6 ps at FF in flat timing across the hierarchy, in `func` and `shift`, on a path across the tile boundary (missed) | `signoff-5`, `make flat-timing` in `signoff-5` |
-| throughput | at least 1.272 samples a cycle | 1.309 (`workload` bench run, 200-cycle read latency) | `signoff run --only bench` |
+| core clock, SS 0.63 V 100 C, 5% OCV | 0.888 ns | tile, routed, after its ECO round, extracted: WNS +7.9 ps, hold +7.8 ps at FF; the sign-off's slack check passes | `rebuild-1` |
+| top timing | 0.888 ns | routed, after its ECO round, the sign-off's extraction: setup met at every corner (+3.2 ps); hold -3.4 ps at FF on 2 of 42,225 endpoints (`isp_data[53]` to `u_thru.stage1_data[53]`, missed) in the sign-off, which times each tile by its Liberty view; flat timing across the hierarchy (`make flat-timing`): setup +3.2 ps at SS, hold +5.4 ps at SS and -0.5 ps at FF on 2 endpoints across the tile boundary (`u_port_4.rd_data_even[25]` into `u_tile_4`, missed; -12.6 ps in `signoff-5`), in `func` and in `shift` | `rebuild-1` |
+| throughput | at least 1.272 samples a cycle | 1.309 (`workload` bench run, 200-cycle read latency) | the top's sign-off in `rebuild-1` |
 | tile size | about 25,000 cells | 42,194 cells from synthesis at `CYCLES_PER_SAMPLE` 4, 45,906 routed | `tile-7` |
 | top's own logic | about 16,000 cells | 46,279 from synthesis, 51,553 placed | `top-3` |
 | tile utilization at start | 58% | 58.64% | `make check-utilization`, *Own checks* |
@@ -97,16 +111,16 @@ on the release commit `3778efd`; older runs are named in the last column.
 | top outline | about 3:2 | 492.156 x 327.780 um, 1.50 | `make check-outline` on `top-3` |
 | channels between tiles | at most 12 um | 6.000 um | `make check-channels` |
 | SLVT share | at most 32% of cells | tile 1.34%, top 0%, engine 1.18% (before routing) | `make check-slvt`, *Own checks* |
-| tile clock tree | 300 ps mean insertion, 44 ps skew | routed and extracted: 306.5 ps mean, 51.5 ps skew at SS (both missed), 224.9 and 38.9 ps at TT, 181.6 and 31.7 ps at FF; the sign-off's clock checks pass, slew at TT included | `make check-clocks` and `signoff run` in `signoff-5` |
-| top clock tree | 500 ps mean insertion, 44 ps skew at the flops | routed and extracted: 524.5 ps mean and 142.0 ps skew at SS (missed), 405.6 and 110.7 ps at TT, 338.5 and 99.1 ps at FF (skew missed); tiles' registers +3.9 to +12.8 ps from the top's flops at SS, +16.4 to +24.7 ps at TT and +25.3 to +33.1 ps at FF (10 ps allowed) | `make check-clocks` in `signoff-5` |
+| tile clock tree | 300 ps mean insertion, 44 ps skew | routed and extracted: 306.5 ps mean, 51.5 ps skew at SS (both missed), 224.9 and 38.9 ps at TT, 181.6 and 31.7 ps at FF; the sign-off's clock checks pass, slew at TT included | `make check-clocks` and `signoff run` in `rebuild-1` |
+| top clock tree | 500 ps mean insertion, 44 ps skew at the flops; each tile's mean within 10 ps of the top's | routed and extracted: 521.7 ps mean and 103.7 ps skew at SS (both missed), 403.1 and 88.7 ps at TT, 336.3 and 81.0 ps at FF (skew missed); tiles' registers +2.4 to +16.9 ps from the top's flops at SS (`u_tile_4` missed), +14.1 to +29.0 ps at TT and +22.2 to +37.6 ps at FF (all missed) | `make check-clocks` in `rebuild-1` |
 | cache read, uncontended | at most 7 cycles | 7 cycles, every one of 4,541 reads | `make check-latency`, *Scan, four-state and latency simulations* |
 | through-bus latency | exactly 2 cycles | 2 cycles, 3,367 words | `make check-latency` |
-| scan chains | every flop on a chain | 9 chains hold all 110,127 scan flops, and every chain of the tile's and the top's final netlists shifts through | `make sim-scan` in `signoff-5` |
+| scan chains | every flop on a chain | 9 chains hold all 110,127 scan flops, and every chain of the tile's and the top's final netlists shifts through | `make sim-scan` in `rebuild-1` |
 | coverage | 90% of lines and branches | top 100% and 99.87%, tile 100% and 100% | `signoff run --only coverage` |
-| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.47% on each rail; top: VDD within its share, VSS 2.14% at the gyro table's SRAM (missed; the SRAM's own node alone, drawing 5.2 mW in the analysis against 2.0 mW specified), with the supply model of the integration notes | `signoff-2n`; `signoff-5` |
-| routing | no violations, DRC and LVS clean | tile: 0 markers; top: 15 markers after iteration 6 of the route (M3, signal to rail), 0 after the ECO round; the sign-off passes routing, DRC (on the 330 of 1,650 windows that its deck drew) and LVS at both levels | `signoff-5` |
+| static IR drop | 3% per rail (1% tile, 2% top) | tile 0.47% on each rail; top: VDD within its share, VSS 2.14% at the gyro table's SRAM (missed; the SRAM's own node alone, drawing 5.2 mW in the analysis against 2.0 mW specified), with the supply model of the integration notes | `signoff-2n`; `rebuild-1` |
+| routing | no violations, DRC and LVS clean | tile: 0 markers; top: 0 markers after iteration 6 of its route and after its ECO round; the sign-off passes routing, DRC (on the 330 of 1,650 windows that its deck drew) and LVS at both levels | `rebuild-1` |
 | CI | about 20 minutes | 19.6 minutes on a clean clone (20.8 beside another run) | `ci-2`, `ci-1`, *CI on a clean clone* |
-| make signoff | within 6 hours | 6 h 5 min from an empty `build/` (missed), 82 minutes of it in the top's ECO round; the tile signs off within the run | `signoff-5` |
+| make signoff | within 6 hours | 6 h 5 min from an empty `build/` (missed) on the earlier machine; on this machine the same stage targets took 2 h 56 min to the top's views and 3 h 43 min to the end of the top's sign-off (`rebuild-1`, not `make signoff` itself) | `signoff-5`, `rebuild-1` |
 
 `CYCLES_PER_SAMPLE` stays at 4. Values of 5 and 6 shrink the tile to about
 39,800 and 36,700 cells, which is still far above the first estimate, while
@@ -122,6 +136,18 @@ The closure findings C1 to C11 and their states are listed in
 
 Closed, each at the stage named:
 
+- The RTL repair (`rebuild-1`): `STATUS` reads `DONE` or `ABORTED` as soon
+  as `BUSY` clears, `GYRO_CTRL` reads back the clamped count, the AXI
+  valids and readies and `irq` are low from the first edge that samples
+  `rst_n` low, and the register file's handshake check holds on a legal
+  `presetn`. The bench runs `status_readback` and `reset_edges` fail on the
+  earlier RTL and pass on this one.
+- The top's setup (C6): the ECO round repairs setup with 20 ps in hand, and
+  the sign-off reads setup met at every corner (+3.2 ps, `rebuild-1`).
+- The top routes clean by itself (C22): with the rails' stacks at two cuts
+  a layer, its route ends at 0 markers after iteration 6 (`rebuild-1`).
+- The record check: the top's sign-off in `rebuild-1` wrote its figures
+  with `--record`.
 - `make signoff` runs from an empty `build/` to its summary on the release
   commit (`signoff-5`), and the tile signs off within it: setup, hold,
   clock slew, routing, DRC, LVS, electrical rules, IR drop, power,
@@ -165,24 +191,25 @@ Closed, each at the stage named:
 
 Open:
 
-- The top's setup (C6): -37.9 ps at SS on 26 endpoints after the ECO
-  round, whose repair times its new nets without wires (`signoff-5`).
-- The top's clock (C4, C15): port skew 70.7 ps against 44.4 ps on the 328
-  registers of `u_axi.u_w_gate`, which the clock stage left late. The
-  clock stage now times its trees before hanging gates and estimates the
-  clock wires as extracted (commit `51fd94d`, trial `clk-4`: the gate's
-  group 15.5 ps early instead of 68 ps late, but global route then misses
-  setup by 10.4 ps from `out_tag` to it); not yet routed.
-- The top's routing before its ECO round (C22): 15 M3 markers at the
-  rails' stacks, which the ECO round clears. The stacks now stop at two
-  cuts a layer (commit `90b92af`); not yet routed.
+- The top's hold (C6): -3.4 ps at FF on two `isp_data` inputs into the
+  through-bus's first registers in the sign-off (`rebuild-1`). The ECO
+  round now keeps 20 ps more hold at those registers (commit `aefc274`,
+  run `rebuild-2`).
+- The top's clock (C4, C15): port skew 48.0 ps against 44.4 ps on the
+  west-edge register of `rst_n`, clock slew 61.2 ps against 60 ps at TT on
+  six registers of one shadow word, and in the own check 103.7 ps of skew
+  and the tiles' registers up to 37.6 ps after the top's flops at FF, a
+  spread between the corners that no aim at one corner can fit into 10 ps.
+- Flat hold across the tile boundary (C26): -0.5 ps at FF into `u_tile_4`
+  (`rebuild-1`, against -12.6 ps in `signoff-5`).
+- The top's fast Liberty view gives `clk` the arrival at `u_tile_4`'s pin,
+  without the tile's tree, as its latest clock tree path (`check-views`).
 - The tile's clock (C12): 306.5 ps mean insertion and 51.5 ps skew at SS
-  against 300 and 44 ps on the routed wires (`signoff-5`).
+  against 300 and 44 ps on the routed wires (`rebuild-1`).
 - The top's IR drop (C5): VSS drops 2.14% against 2% at the gyro table's
   SRAM, whose analysis power the locked limit overstates.
-- The record check reads `signoff-3u`'s figures: `make signoff` runs the
-  sign-off without `--record`.
-- `make signoff` within six hours (C9): `signoff-5` took 6 hours 5 minutes, 82 of them in the top's ECO round.
+- `make signoff` within six hours (C9): `signoff-5` took 6 hours 5 minutes
+  on the earlier machine; `make signoff` itself has not run on this one.
 - The tile's ECO round does not yet remove wires cut on pins (C21); its
   cuts lie where its few markers open no routing window.
 
