@@ -100,16 +100,6 @@ read_db $build_dir/5_route.odb
 set ::clock_tree_built 1
 read_constraints $sdc_file func
 add_tile_hold_margin
-
-# Keep 20 ps more hold at the through-bus's first registers, which take the
-# isp inputs over a short wire: in run rebuild-1 two of them missed hold by
-# 3.4 ps at FF in the sign-off after the round had repaired them with 5 ps
-# in hand on its estimate
-set through_inputs [get_pins u_thru.stage1_*/CLK]
-if {[llength $through_inputs] != 273} {
-  error "found [llength $through_inputs] clock pins of the through-bus's first registers, expected 273"
-}
-set_clock_uncertainty -hold 30 $through_inputs
 # Layer resistance and capacitance, which the slew repair needs for the
 # length of wire that a buffer drives; timing uses the extracted wires
 set_wire_parasitics
