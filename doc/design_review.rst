@@ -271,11 +271,12 @@ it. The state says whether it is fixed, and by which run.
        -62.3 to +3.2 ps, which the sign-off reads as setup met at every
        corner. Two hold endpoints stay 3.4 ps short at FF in the sign-off,
        ``isp_data`` inputs into the through-bus's first registers, which the
-       round had repaired with 5 ps in hand; those registers now get 20 ps
-       more (commit ``aefc274``, run ``rebuild-2``). Open at the top on that
+       round had repaired with 5 ps in hand. 20 ps more at those
+       registers (trial ``rebuild-2``) left hold at -1.3 ps but took their
+       input setup to -10.9 ps, and was reverted. Open at the top on that
        hold residue.
      - runs ``signoff-2``, ``eco-1``, ``eco-2``, ``ndr-1``, ``eco-5``,
-       ``signoff-4``, ``signoff-5``, ``rebuild-1``
+       ``signoff-4``, ``signoff-5``, ``rebuild-1``, ``rebuild-2``
    * - C7
      - 181 top pins miss the slew limit, led by the SE pins of clock gates
        outside the scan-enable tree, and 26 tile pins by up to 28 ps.

@@ -581,3 +581,13 @@ tile's abstract. The tile's ``tile-5`` row gives its extracted figures.
      - 0 (sign-off: routing, DRC and LVS pass)
      - 12,211
      - *make signoff from an empty build folder*
+   * - rebuild-2
+     - eis_top, ECO round again on ``rebuild-1``'s route with 20 ps more hold at the through-bus's first registers
+     - ECO round, 0 markers; no sign-off; reverted
+     - -14.4
+     - -0.03
+     - -1.3
+     - 0
+     - 0 (router)
+     - not recorded
+     - *make signoff from an empty build folder*

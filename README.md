@@ -192,9 +192,9 @@ Closed, each at the stage named:
 Open:
 
 - The top's hold (C6): -3.4 ps at FF on two `isp_data` inputs into the
-  through-bus's first registers in the sign-off (`rebuild-1`). The ECO
-  round now keeps 20 ps more hold at those registers (commit `aefc274`,
-  run `rebuild-2`).
+  through-bus's first registers in the sign-off (`rebuild-1`). A 20 ps
+  hold margin at those registers in the ECO round (trial `rebuild-2`)
+  took their input setup to -10.9 ps and was reverted.
 - The top's clock (C4, C15): port skew 48.0 ps against 44.4 ps on the
   west-edge register of `rst_n`, clock slew 61.2 ps against 60 ps at TT on
   six registers of one shadow word, and in the own check 103.7 ps of skew
