@@ -45,7 +45,9 @@ command counts as signed off.
 - **The own checks** on `rebuild-1`'s layouts: utilization, channels,
   outline, SLVT and `sim-scan` pass; `check-clocks` fails (top skew and
   the tiles' alignment at TT and FF, the tile's insertion at SS);
-  `flat-timing` and `check-views` fail as the targets table gives.
+  `flat-timing` misses hold by 0.5 ps at FF into `u_tile_4`; `check-views`
+  fails on the top's fast view, whose latest clock tree path leaves out
+  the tile's tree (`views.eis_top` in `signoff/pending`).
 - **The last `make signoff` itself** is `signoff-5` on the release commit
   `3778efd`, 6 hours 5 minutes on the earlier machine.
 
