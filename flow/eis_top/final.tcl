@@ -7,7 +7,7 @@ source flow/eis_top/scan_check.tcl
 
 # Load the routed and repaired database
 read_top_timing_views
-read_db $build_dir/5_eco_timing.odb
+read_db $build_dir/5_eco_last.odb
 set ::clock_tree_built 1
 read_constraints $sdc_file func
 

@@ -128,6 +128,16 @@ $(TOP)/5_eco_timing.odb: $(TOP)/5_eco_clock.odb $(TOP)/5_eco_timing.sum
 	  env $(top_flow_env) THREADS=$(TOP_ROUTE_THREADS) ECO_ROUND=timing ECO_INPUT=5_eco_clock ECO_STAGE=5_eco_timing \
 	  $(openroad_run) flow/eis_top/eco_rounds.tcl
 
+# Last round: the timing that the timing round left, and the nets that its
+# router left with markers against a macro's edge, routed again around a
+# blockage at that edge
+$(TOP)/5_eco_last.sum: $(top_views) FORCE
+	@$(checksum) $@ $(top_setup) $(top_views) flow/common/eco.tcl flow/eis_top/eco_last.tcl
+
+$(TOP)/5_eco_last.odb: $(TOP)/5_eco_timing.odb $(TOP)/5_eco_last.sum
+	@$(run) eis_top/5_eco_last $(TOP)/logs/5_eco_last.log \
+	  env $(top_flow_env) THREADS=$(TOP_ROUTE_THREADS) $(openroad_run) flow/eis_top/eco_last.tcl
+
 top_sram_lefs := $(foreach name,fakeram_256x64 fakeram7_128x64,$(FLOW_HOME)/platforms/asap7/lef/$(name).lef)
 
 # Fill, final database, netlist, DEF and GDS with the tile's layout merged
@@ -135,7 +145,7 @@ $(TOP)/6_final.sum: $(top_views) $(top_tile_gds) FORCE
 	@$(checksum) $@ $(top_setup) $(top_views) $(top_tile_gds) flow/eis_top/scan.tcl flow/eis_top/scan_check.tcl flow/eis_top/final.tcl flow/eis_top/clock_tree.tcl \
 	  flow/common/clock_balance.tcl flow/eis_top/stream.py
 
-$(TOP)/6_final.odb: $(TOP)/5_eco_timing.odb $(TOP)/6_final.sum
+$(TOP)/6_final.odb: $(TOP)/5_eco_last.odb $(TOP)/6_final.sum
 	@$(run) eis_top/6_final $(TOP)/logs/6_final.log \
 	  env $(top_flow_env) $(openroad_run) flow/eis_top/final.tcl
 
@@ -179,7 +189,7 @@ top-place: $(TOP)/3_place.odb
 top-clock: $(TOP)/4_clock.odb
 top-global: $(TOP)/5_2_repair.odb
 top-route: $(TOP)/5_route.odb $(TOP)/reports/5_route.iterations.txt
-top-eco: $(TOP)/5_eco_timing.odb
+top-eco: $(TOP)/5_eco_last.odb
 top-final: $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/reports/5_route.iterations.txt
 top-views: $(top_handoff)
 
