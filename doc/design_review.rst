@@ -273,10 +273,16 @@ it. The state says whether it is fixed, and by which run.
        ``isp_data`` inputs into the through-bus's first registers, which the
        round had repaired with 5 ps in hand. 20 ps more at those
        registers (trial ``rebuild-2``) left hold at -1.3 ps but took their
-       input setup to -10.9 ps, and was reverted. Open at the top on that
-       hold residue.
+       input setup to -10.9 ps, and was reverted. Rounds after the first
+       now repair on the extraction of the round before, holding 10 ps of
+       setup while they repair hold: in ``rebuild-3`` the timing round
+       left one endpoint at -12.8 ps out of 417 hold buffers, and the last
+       round took it to +5.0 ps on its extraction, with setup at +2.5 ps.
+       The sign-off of ``rebuild-3`` reads setup and hold met at every
+       corner in ``func`` and ``shift``. Fixed at the top.
      - runs ``signoff-2``, ``eco-1``, ``eco-2``, ``ndr-1``, ``eco-5``,
-       ``signoff-4``, ``signoff-5``, ``rebuild-1``, ``rebuild-2``
+       ``signoff-4``, ``signoff-5``, ``rebuild-1``, ``rebuild-2``,
+       ``rebuild-3``
    * - C7
      - 181 top pins miss the slew limit, led by the SE pins of clock gates
        outside the scan-enable tree, and 26 tile pins by up to 28 ps.
@@ -431,8 +437,22 @@ scripts against the records.
        shrink more from SS to FF than the trunk's wires to the tiles and
        the tile's own tree. Meeting it needs the tiles' branches and the
        top's groups built from the same kind of delay. The hold repairs
-       keep 15 ps more at the tiles' clock pins (C26). Open.
-     - runs ``top-9b``, ``top-10a``, ``own-3``, ``rebuild-1``
+       keep 15 ps more at the tiles' clock pins (C26). The branch from
+       each tile's tap to its clk pin ends on a clock pin, so the global
+       router takes it for a leaf net and routes it on M2 and M3 rather
+       than on the clock layers, and its delay follows the route: 72 to
+       90 ps at SS for eight branches of one shape in ``rebuild-1``, with
+       ``u_tile_4`` 14 ps after the others. The clock round after the
+       first ECO round now buffers the clock of each tile more than 10 ps
+       late at SS beside its clk pin, which puts the branch on the clock
+       layers. In ``rebuild-3`` it took ``u_tile_0``, ``u_tile_1`` and
+       ``u_tile_4`` from +10.0, +10.1 and +17.2 ps to +4.4, +1.7 and
+       +1.0 ps at SS on the round's extraction. The own clock check
+       on ``rebuild-3`` puts all eight within 10 ps at SS (+0.2 to +6.2 ps),
+       and at +4.0 to +18.0 ps at TT and +7.5 to +26.4 ps at FF. Fixed at
+       SS; open at TT and FF.
+     - runs ``top-9b``, ``top-10a``, ``own-3``, ``rebuild-1``,
+       ``rebuild-3``
    * - C16
      - The through-bus stages are fenced in exclusive regions 12 um wide,
        which keep the stages' gated clock trees and repair buffers out.
@@ -669,6 +689,16 @@ scripts against the records.
        view's clock tree delay at the fast corner (261.3 against 170.8 ps),
        which no repair reads. Flat timing on ``rebuild-1`` misses hold by
        0.5 ps at FF on 2 endpoints into ``u_tile_4``, whose ``clk`` pin
-       the route left 14 ps after the others'. Open.
-     - run ``rebuild-1``, probes on its floorplan and clock-stage tile
+       the route left 14 ps after the others'. ``write_timing_model`` also
+       counts a tile's clk pin as a sink of the top's clock without the
+       tile's own tree, and in ``rebuild-1`` wrote that pin's arrival,
+       213.7 ps, as the fast view's latest clock tree path, where the latest
+       register, inside ``u_tile_4``, is reached at 395.3 ps. The top's
+       views now correct each clock tree path with every tile pin plus the
+       tile view's own tree, and ``make check-views`` passes at every
+       corner. Flat timing on ``rebuild-3``, after the ECO rounds, meets
+       hold with +0.3 ps at FF across the tile boundary and setup with
+       +2.5 ps at SS. Fixed.
+     - run ``rebuild-1``, probes on its floorplan and clock-stage tile,
+       ``rebuild-3``
 

@@ -591,3 +591,23 @@ tile's abstract. The tile's ``tile-5`` row gives its extracted figures.
      - 0 (router)
      - not recorded
      - *make signoff from an empty build folder*
+   * - rebuild-3
+     - eis_tile, ``rebuild-1``'s tile, signed off again
+     - ``SIGNOFF PASS``, 28 checks
+     - +7.9
+     - 0.00
+     - 7.8
+     - 0
+     - 0 (sign-off: routing, DRC and LVS pass)
+     - 8,153
+     - *make signoff from an empty build folder*
+   * - rebuild-3
+     - eis_top, ``rebuild-1``'s route with the clock, timing and last ECO rounds after its first
+     - routed to 0 markers in each round; ``SIGNOFF OPEN``: 27 passed; open: ir, clocks (port skew)
+     - +2.5
+     - 0.00
+     - 5.0
+     - 0
+     - 0 (router)
+     - 12,244
+     - *make signoff from an empty build folder*

@@ -10,7 +10,7 @@ through-bus.
 
 ![eis_top after detailed routing](runs/pictures/eis_top_route_small.png)
 
-The picture shows `eis_top` after its ECO round (run `rebuild-1`, 0
+The picture shows `eis_top` after its ECO rounds (run `rebuild-3`, 0
 markers), without the power grid, drawn by the final stage: the eight
 tiles in two rows, the spine between them with the 16 cache banks, and the
 west column with the AXI, APB and control logic. The tile, routed clean and
@@ -22,32 +22,33 @@ signed off, is in `runs/pictures/eis_tile_route_signoff3.png` (`signoff-4`,
 The macro is **not signed off**. Only `SIGNOFF PASS` from the `signoff`
 command counts as signed off.
 
-- **The RTL repair of the status read, GYRO_COUNT's read-back, the AXI
-  port's reset and the register file's handshake check is laid out** (run
-  `rebuild-1`, commit `16eedbc` for the RTL and the top's flow through
-  routing, `01ef339` for the top's ECO round). Both levels were built from
-  an empty `build/` by the stage targets that `make signoff` calls, in 2
-  hours 56 minutes to the top's views, and signed off after. Its record is
-  in *make signoff from an empty build folder*, section Run rebuild-1.
-- **`eis_tile` is signed off** in that run: `SIGNOFF PASS`, 28 checks. The
-  tile repeats `signoff-5` exactly: 0 markers, and setup +7.9 ps and hold
-  +7.8 ps on the extracted wires after its ECO round.
-- **`eis_top` is not signed off** (`SIGNOFF FAIL`, 26 checks passed,
-  failed only on the record's pending row, which had nothing left to cover
-  and is removed). Its route ends at 0 markers by itself for the first time
-  (C22), its ECO round routes its change to 0, and setup passes at every
-  corner (+3.2 ps), as do routing, DRC, LVS, the electrical rules, the
-  bench, the mutants and equivalence. Open: hold -3.4 ps at FF on two
-  `isp_data` inputs into the through-bus's first registers, port skew 48.0
-  ps against 44.4 ps on one register (`u_reset.west_rst_n`), clock slew
-  61.2 ps against 60 ps at TT on six registers of one shadow word, and VSS
-  drop 2.14% against 2% at the gyro table's SRAM (C5).
-- **The own checks** on `rebuild-1`'s layouts: utilization, channels,
-  outline, SLVT and `sim-scan` pass; `check-clocks` fails (top skew and
-  the tiles' alignment at TT and FF, the tile's insertion at SS);
-  `flat-timing` misses hold by 0.5 ps at FF into `u_tile_4`; `check-views`
-  fails on the top's fast view, whose latest clock tree path leaves out
-  the tile's tree (`views.eis_top` in `signoff/pending`).
+- **The layout of the RTL repair** (the RTL of commit `16eedbc`) was
+  built from an empty `build/` by the stage targets that `make signoff`
+  calls in run `rebuild-1`. Run `rebuild-3` adds three ECO rounds to the
+  top after its first one (commits `566a654` and `9d7dff8`): a clock round
+  that splits the clock nets over 55 ps at TT and buffers the clock of
+  each tile more than 10 ps late at SS beside its clk pin, a timing round,
+  and a last round for what the timing round leaves. Their record is in
+  *make signoff from an empty build folder*, section Run rebuild-3.
+- **`eis_tile` is signed off**: `SIGNOFF PASS`, 28 checks, on
+  `rebuild-1`'s tile, signed off again in `rebuild-3`. Setup +7.9 ps and
+  hold +7.8 ps on the extracted wires after its ECO round.
+- **`eis_top`** in `rebuild-3`: `SIGNOFF OPEN`, 27 checks passed, open
+  on the IR drop (VSS 2.14% against 2% at the gyro table's SRAM, C5) and
+  the clocks check (port skew 48.3 ps against 44.4 ps on
+  `u_reset.west_rst_n`). Setup and hold are met at every corner in `func`
+  and `shift` (setup +2.5 ps, hold +5.0 ps at FF), clock slew meets its
+  limit at TT, and routing, DRC, LVS, the electrical rules, the bench, the
+  mutants and equivalence pass. The figures are recorded with `--record`.
+  `eis_top` is therefore not signed off.
+- **The own checks** on `rebuild-3`'s layouts: `flat-timing` passes
+  (hold +0.3 ps at FF across the tile boundary) and `check-views` passes
+  at every corner at both levels; `check-clocks` fails on the listed
+  misses (the tile's insertion and skew at SS, the top's insertion at SS
+  and skew, and the tiles' alignment at TT and FF). Utilization,
+  channels, outline, SLVT and `sim-scan` passed on `rebuild-1` and were
+  not run again; `rebuild-3` keeps its tile and floorplan, but `sim-scan`
+  has not shifted the chains of its changed top netlist.
 - **The last `make signoff` itself** is `signoff-5` on the release commit
   `3778efd`, 6 hours 5 minutes on the earlier machine.
 
@@ -98,13 +99,14 @@ Known limitations of 1.0, as `signoff/pending` gave them at its release:
 ## Targets and results
 
 The figures of `rebuild-1` come from the layouts of the RTL repair, built
-from an empty `build/` by the stage targets of `make signoff`; older runs
-are named in the last column.
+from an empty `build/` by the stage targets of `make signoff`, and those of
+`rebuild-3` from the same layouts after the top's clock, timing and last
+ECO rounds; older runs are named in the last column.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C, 5% OCV | 0.888 ns | tile, routed, after its ECO round, extracted: WNS +7.9 ps, hold +7.8 ps at FF; the sign-off's slack check passes | `rebuild-1` |
-| top timing | 0.888 ns | routed, after its ECO round, the sign-off's extraction: setup met at every corner (+3.2 ps); hold -3.4 ps at FF on 2 of 42,225 endpoints (`isp_data[53]` to `u_thru.stage1_data[53]`, missed) in the sign-off, which times each tile by its Liberty view; flat timing across the hierarchy (`make flat-timing`): setup +3.2 ps at SS, hold +5.4 ps at SS and -0.5 ps at FF on 2 endpoints across the tile boundary (`u_port_4.rd_data_even[25]` into `u_tile_4`, missed; -12.6 ps in `signoff-5`), in `func` and in `shift` | `rebuild-1` |
+| top timing | 0.888 ns | routed, after its ECO rounds, the sign-off's extraction: setup and hold met at every corner in `func` and `shift` (setup +2.5 ps, hold +5.0 ps at FF), in the sign-off, which times each tile by its Liberty view; flat timing across the hierarchy (`make flat-timing`): setup +2.5 ps at SS, hold +5.7 ps at SS and +0.3 ps at FF across the tile boundary, in `func` and in `shift` | `rebuild-3` |
 | throughput | at least 1.272 samples a cycle | 1.309 (`workload` bench run, 200-cycle read latency) | the top's sign-off in `rebuild-1` |
 | tile size | about 25,000 cells | 42,194 cells from synthesis at `CYCLES_PER_SAMPLE` 4, 45,906 routed | `tile-7` |
 | top's own logic | about 16,000 cells | 46,279 from synthesis, 51,553 placed | `top-3` |
@@ -114,13 +116,13 @@ are named in the last column.
 | channels between tiles | at most 12 um | 6.000 um | `make check-channels` |
 | SLVT share | at most 32% of cells | tile 1.34%, top 0%, engine 1.18% (before routing) | `make check-slvt`, *Own checks* |
 | tile clock tree | 300 ps mean insertion, 44 ps skew | routed and extracted: 306.5 ps mean, 51.5 ps skew at SS (both missed), 224.9 and 38.9 ps at TT, 181.6 and 31.7 ps at FF; the sign-off's clock checks pass, slew at TT included | `make check-clocks` and `signoff run` in `rebuild-1` |
-| top clock tree | 500 ps mean insertion, 44 ps skew at the flops; each tile's mean within 10 ps of the top's | routed and extracted: 521.7 ps mean and 103.7 ps skew at SS (both missed), 403.1 and 88.7 ps at TT, 336.3 and 81.0 ps at FF (skew missed); tiles' registers +2.4 to +16.9 ps from the top's flops at SS (`u_tile_4` missed), +14.1 to +29.0 ps at TT and +22.2 to +37.6 ps at FF (all missed) | `make check-clocks` in `rebuild-1` |
+| top clock tree | 500 ps mean insertion, 44 ps skew at the flops; each tile's mean within 10 ps of the top's | routed and extracted: 521.2 ps mean and 130.5 ps skew at SS (both missed), 402.8 and 107.2 ps at TT, 336.1 and 94.8 ps at FF (skew missed; 103.7, 88.7 and 81.0 ps in `rebuild-1`); tiles' registers +0.2 to +6.2 ps from the top's flops at SS, +4.0 to +18.0 ps at TT and +7.5 to +26.4 ps at FF (5 and 6 of 8 missed) | `make check-clocks` in `rebuild-3` |
 | cache read, uncontended | at most 7 cycles | 7 cycles, every one of 4,541 reads | `make check-latency`, *Scan, four-state and latency simulations* |
 | through-bus latency | exactly 2 cycles | 2 cycles, 3,367 words | `make check-latency` |
 | scan chains | every flop on a chain | 9 chains hold all 110,127 scan flops, and every chain of the tile's and the top's final netlists shifts through | `make sim-scan` in `rebuild-1` |
 | coverage | 90% of lines and branches | top 100% and 99.87%, tile 100% and 100% | `signoff run --only coverage` |
 | static IR drop | 3% per rail (1% tile, 2% top) | tile 0.47% on each rail; top: VDD within its share, VSS 2.14% at the gyro table's SRAM (missed; the SRAM's own node alone, drawing 5.2 mW in the analysis against 2.0 mW specified), with the supply model of the integration notes | `signoff-2n`; `rebuild-1` |
-| routing | no violations, DRC and LVS clean | tile: 0 markers; top: 0 markers after iteration 6 of its route and after its ECO round; the sign-off passes routing, DRC (on the 330 of 1,650 windows that its deck drew) and LVS at both levels | `rebuild-1` |
+| routing | no violations, DRC and LVS clean | tile: 0 markers; top: 0 markers after iteration 6 of its route and after each ECO round; the sign-off passes routing, DRC (on the windows that its deck drew) and LVS at both levels | `rebuild-1`, `rebuild-3` |
 | CI | about 20 minutes | 19.6 minutes on a clean clone (20.8 beside another run) | `ci-2`, `ci-1`, *CI on a clean clone* |
 | make signoff | within 6 hours | 6 h 5 min from an empty `build/` (missed) on the earlier machine; on this machine the same stage targets took 2 h 56 min to the top's views and 3 h 43 min to the end of the top's sign-off (`rebuild-1`, not `make signoff` itself) | `signoff-5`, `rebuild-1` |
 
@@ -144,8 +146,23 @@ Closed, each at the stage named:
   `rst_n` low, and the register file's handshake check holds on a legal
   `presetn`. The bench runs `status_readback` and `reset_edges` fail on the
   earlier RTL and pass on this one.
-- The top's setup (C6): the ECO round repairs setup with 20 ps in hand, and
-  the sign-off reads setup met at every corner (+3.2 ps, `rebuild-1`).
+- The top's setup and hold (C6): the first ECO round repairs setup with 20
+  ps in hand, and the timing and last rounds repair what it leaves on the
+  extraction of the round before. The sign-off reads setup and hold met at
+  every corner in `func` and `shift` (`rebuild-3`), and flat timing across
+  the tile boundary meets both (hold +0.3 ps at FF).
+- The tiles' alignment at SS (C15): the clock round buffers the clock of
+  each tile more than 10 ps late beside its clk pin, so that its branch
+  runs on the clock layers. All eight tiles stand within 10 ps of the
+  top's flops at SS (+0.2 to +6.2 ps), and no tile is later than in
+  `signoff-5` at any corner (`rebuild-3`).
+- Clock slew at TT: the clock round splits every clock net whose register
+  or latch pins exceed 55 ps at TT (four nets in `rebuild-3`), and the
+  sign-off's clock slew check passes.
+- The top's Liberty views give each clock tree path with the tiles' own
+  trees counted, and `make check-views` passes at every corner at both
+  levels (`rebuild-3`; on `rebuild-1`'s views the correction took the fast
+  view's latest path from 213.7 to 395.3 ps).
 - The top routes clean by itself (C22): with the rails' stacks at two cuts
   a layer, its route ends at 0 markers after iteration 6 (`rebuild-1`).
 - The record check: the top's sign-off in `rebuild-1` wrote its figures
@@ -193,19 +210,18 @@ Closed, each at the stage named:
 
 Open:
 
-- The top's hold (C6): -3.4 ps at FF on two `isp_data` inputs into the
-  through-bus's first registers in the sign-off (`rebuild-1`). A 20 ps
-  hold margin at those registers in the ECO round (trial `rebuild-2`)
-  took their input setup to -10.9 ps and was reverted.
-- The top's clock (C4, C15): port skew 48.0 ps against 44.4 ps on the
-  west-edge register of `rst_n`, clock slew 61.2 ps against 60 ps at TT on
-  six registers of one shadow word, and in the own check 103.7 ps of skew
-  and the tiles' registers up to 37.6 ps after the top's flops at FF, a
-  spread between the corners that no aim at one corner can fit into 10 ps.
-- Flat hold across the tile boundary (C26): -0.5 ps at FF into `u_tile_4`
-  (`rebuild-1`, against -12.6 ps in `signoff-5`).
-- The top's fast Liberty view gives `clk` the arrival at `u_tile_4`'s pin,
-  without the tile's tree, as its latest clock tree path (`check-views`).
+- The top's clock (C4, C15): port skew 48.3 ps against 44.4 ps on the west-edge register of
+  `rst_n` (48.0 ps in `rebuild-1`), and in the own check 130.5 ps of
+  skew at SS (103.7 ps in `rebuild-1`, the cause of the increase not
+  traced) and the tiles' registers up to 18.0 ps after the top's flops at
+  TT and 26.4 ps at FF, a spread between the corners that no aim at one
+  corner can fit into 10 ps.
+- The clock gates' CLK pins, which the sign-off's clock slew check does
+  not count, reach up to about 200 ps of slew at TT on leaves routed on M2
+  and M3 (read in the clock round's first version on `rebuild-1`); the
+  clock round splits only nets over 55 ps at register and latch pins.
+- The integration notes still give the figures of `signoff-5`; they have
+  not been brought to `rebuild-3`.
 - The tile's clock (C12): 306.5 ps mean insertion and 51.5 ps skew at SS
   against 300 and 44 ps on the routed wires (`rebuild-1`).
 - The top's IR drop (C5): VSS drops 2.14% against 2% at the gyro table's
