@@ -98,24 +98,33 @@ proc slow_clock_nets {limit} {
 set slow_clocks [slow_clock_nets $clock_slew_limit]
 puts "${stage}_start: [llength $slow_clocks] clock nets over $clock_slew_limit ps at TT"
 
-# Give a buffer-driven clock net a copy of its driver for the group of
-# sinks around the one with the worst slew. Each sink goes to the nearer
-# of the driver and that sink, and the copy stands at its group's centre
-# on the driver's input net, so that the group keeps its stage count.
+# Give a buffer-driven clock net a copy of its driver for the clock pins
+# that the slew limit counts around the one with the worst slew: each such
+# pin goes to the copy when it is nearer to that pin than to the driver.
+# The copy stands at their centre on the driver's input net, so that they
+# keep their stage count. A clock gate, buffer or macro stays on the net,
+# since its subtree would move with it: in run rebuild-3 the clock round
+# moved gates with their groups, which took 25 registers of
+# g_column[3].u_west.g_lane[7], already the top's earliest, 27 ps earlier,
+# and u_port_0's queue entries 71 ps earlier.
 proc split_clock_net {net} {
   set block [ord::get_db_block]
   set driver ""
   set sinks {}
+  set count 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
     } elseif {[$iterm isInputSignal]} {
-      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      lappend sinks [list $iterm [typical_slew $pin]]
+      incr count
+      if {[clock_sink $iterm]} {
+        set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        lappend sinks [list $iterm [typical_slew $pin]]
+      }
     }
   }
   set buffer [expr {$driver eq "" ? "NULL" : [$driver getInst]}]
-  if {$buffer eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]] || [llength $sinks] < 2} {
+  if {$buffer eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]] || $count < 2 || ![llength $sinks]} {
     puts "[$net getName] has no buffer to copy, left as it is"
     return 0
   }
@@ -131,7 +140,7 @@ proc split_clock_net {net} {
       lappend group [lindex $entry 0]
     }
   }
-  if {[llength $group] == [llength $sinks]} {
+  if {[llength $group] == $count} {
     set group [lrange $group 0 [expr {[llength $group] / 2 - 1}]]
   }
   set sum_x 0
@@ -162,7 +171,7 @@ proc split_clock_net {net} {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  puts "[$net getName] split, [llength $group] of [llength $sinks] sinks moved to $name"
+  puts "[$net getName] split, [llength $group] of $count sinks moved to $name"
   return 1
 }
 
@@ -291,6 +300,210 @@ proc buffer_tile_clock {tile} {
   puts "[$tile getName]'s clock buffered by $name, [llength $loads] loads moved from [$tap getName]"
 }
 
+# Bring the flops that stand far from the flops' mean arrival at SS back
+# towards it. The clock stage balances its groups on estimated wires, and
+# the route moves some of them: in run rebuild-1 the 25 registers below
+# g_column[3].u_west.g_lane[7]'s gate stood 52 ps early, 20 ps before any
+# other group, and u_reset.west_rst_n, a port register behind three delay
+# cells, 48 ps late. A group further than the window from the mean is
+# brought to within the target: an early group gets delay cells in front
+# of the highest node of the tree whose registers are all early, and a
+# late register loses the delay cells of a chain that drives it alone.
+# A buffer with several loads stays, since its loads would move up a
+# level and slow the net above.
+set trim_window 40.0
+set trim_target 30.0
+proc tree_cell {inst} {
+  set master [$inst getMaster]
+  if {![$master isCore]} {
+    return 0
+  }
+  foreach kind {BUF* INV* HB* ICG*} {
+    if {[string match $kind [$master getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+# The clock input of a node of the tree
+proc tree_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no clock input"
+}
+proc net_driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+# The sink pins below a node of the tree, as inst/pin names
+proc tree_sinks {inst} {
+  set sinks {}
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set below [$iterm getInst]
+      if {[tree_cell $below] && [[$iterm getMTerm] getName] in {A CLK}} {
+        lappend sinks {*}[tree_sinks $below]
+      } else {
+        lappend sinks [$below getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  return $sinks
+}
+proc pin_of {iterm} {
+  return [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+# Mid arrival at SS of every flop's clock pin (not latches, clock gates,
+# SRAMs or tiles), as the project's clock check counts them, by the
+# database's name of the pin
+proc flop_arrivals {} {
+  set arrivals [dict create]
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+    if {[$inst findITerm CLK] eq "NULL"} {
+      error "flop [$inst getName] has no CLK pin"
+    }
+    dict set arrivals [$inst getName]/CLK [slow_mid_arrival [sta::find_pin [$inst getName]/CLK]]
+  }
+  return $arrivals
+}
+proc iterm_named {name} {
+  set slash [string last / $name]
+  set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "no instance for the pin $name"
+  }
+  return [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+}
+proc report_flop_spread {stage arrivals} {
+  set times [dict values $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set earliest [tcl::mathfunc::min {*}$times]
+  set latest [tcl::mathfunc::max {*}$times]
+  puts [format "%s: %d flops at SS from %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" $stage [llength $times] \
+    $earliest $latest $mean [expr {$latest - $earliest}]]
+  return $mean
+}
+proc plan_clock_trims {arrivals mean window target} {
+  set early [dict filter $arrivals script {pin time} {expr {$time < $mean - $window}}]
+  set late [dict filter $arrivals script {pin time} {expr {$time > $mean + $window}}]
+  set block [ord::get_db_block]
+  set plan {}
+  set covered {}
+
+  # Early: the highest node whose sinks are all early flops
+  foreach pin_name [dict keys $early] {
+    if {$pin_name in $covered} continue
+    set iterm [iterm_named $pin_name]
+    set sinks [list $pin_name]
+    while {1} {
+      set driver [net_driver_iterm [$iterm getNet]]
+      if {$driver eq "" || ![tree_cell [$driver getInst]]} break
+      set below [tree_sinks [$driver getInst]]
+      set all_early 1
+      foreach sink $below {
+        if {![dict exists $early $sink]} {
+          set all_early 0
+          break
+        }
+      }
+      if {!$all_early} break
+      set sinks $below
+      set iterm [tree_input [$driver getInst]]
+    }
+    set times [lmap sink $sinks { dict get $early $sink }]
+    set group_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set delay [expr {$mean - $target - $group_mean}]
+    lappend plan [list early $iterm $delay [llength $sinks] $group_mean]
+    lappend covered {*}$sinks
+    puts [format "%d early flops below %s/%s at %.1f ps, %.1f ps before the mean: %.1f ps of delay" [llength $sinks] \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] $group_mean [expr {$mean - $group_mean}] $delay]
+  }
+
+  # Late: bypass the delay cells that serve only late flops, from the flop
+  # up, while the flop stays later than the target
+  set bypassed {}
+  foreach pin_name [dict keys $late] {
+    set time [dict get $late $pin_name]
+    set iterm [iterm_named $pin_name]
+    while {$time > $mean + $target} {
+      set driver [net_driver_iterm [$iterm getNet]]
+      if {$driver eq ""} break
+      set cell [$driver getInst]
+      if {![string match BUF* [[$cell getMaster] getName]] && ![string match HB* [[$cell getMaster] getName]]} break
+      set loads [llength [lsearch -all -not [lmap load [[$driver getNet] getITerms] { $load isInputSignal }] 0]]
+      if {$loads != 1} break
+      set input [tree_input $cell]
+      set saved [expr {[slow_mid_arrival [pin_of $driver]] - [slow_mid_arrival [pin_of $input]]}]
+      if {[$cell getName] ni $bypassed} {
+        lappend plan [list late $cell $saved]
+        lappend bypassed [$cell getName]
+      }
+      set time [expr {$time - $saved}]
+      set iterm $input
+    }
+    puts [format "late flop %s at %.1f ps, %.1f ps after the mean, comes to about %.1f ps" $pin_name \
+      [dict get $late $pin_name] [expr {[dict get $late $pin_name] - $mean}] $time]
+  }
+  return $plan
+}
+proc apply_clock_trim {entry index} {
+  set block [ord::get_db_block]
+  if {[lindex $entry 0] eq "early"} {
+    lassign $entry kind iterm delay
+    lassign [[$iterm getInst] getLocation] x y
+    set prefix clock_trim_$index
+    set cells [add_clock_delay [pin_of $iterm] $delay [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] $prefix]
+
+    # Mark the new nets as clock nets, for the router's clock layers
+    set new_net [$iterm getNet]
+    for {set n 0} {$n < $cells} {incr n} {
+      $new_net setSigType CLOCK
+      set new_net [[tree_input [[net_driver_iterm $new_net] getInst]] getNet]
+    }
+    puts "$cells delay cells in front of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  } else {
+    lassign $entry kind cell saved
+    set input [[tree_input $cell] getNet]
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output [$iterm getNet]
+      }
+    }
+    set name [$cell getName]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output
+    set wire [$input getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts [format "%s bypassed, its loads %.1f ps earlier" $name $saved]
+  }
+}
+set clock_trims {}
+if {$round eq "clock"} {
+  set flop_times [flop_arrivals]
+  set flop_mean [report_flop_spread ${stage}_start $flop_times]
+  set clock_trims [plan_clock_trims $flop_times $flop_mean $trim_window $trim_target]
+  puts "${stage}_start: [llength $clock_trims] clock trims beyond $trim_window ps of the flops' mean at SS"
+}
+
 # Repair only on a route with few markers left, as the first round does
 set marker_limit 1000
 set markers 0
@@ -313,7 +526,7 @@ file delete $reports_dir/${stage}_drc.rpt
 set slew_violations [sta::max_slew_violation_count]
 puts "${stage}_start: $slew_violations pins over their slew limit, $markers markers left"
 if {$round eq "clock"} {
-  set needed [expr {[llength $slow_clocks] + [llength $late_tiles]}]
+  set needed [expr {[llength $slow_clocks] + [llength $late_tiles] + [llength $clock_trims]}]
 } else {
   set needed [expr {$setup_slack < 0 || $hold_slack < 0 || $slew_violations > 0 || $markers > 0}]
 }
@@ -352,6 +565,10 @@ if {$markers > $marker_limit} {
     puts "$stage: $split clock nets split"
     foreach tile $late_tiles {
       buffer_tile_clock $tile
+    }
+    set index 0
+    foreach entry $clock_trims {
+      apply_clock_trim $entry [incr index]
     }
   } else {
     # Repair slew, setup and hold on the extracted wires. Hold repair keeps
@@ -405,6 +622,7 @@ if {$repaired} {
   puts [format "$stage: worst hold slack %.1f ps at the fast corner" [worst_slack -min -corner fast]]
   puts "$stage: [llength [slow_clock_nets $clock_slew_limit]] clock nets over $clock_slew_limit ps at TT"
   puts "$stage: [llength [late_tiles $tile_window]] tiles more than $tile_window ps late at SS"
+  report_flop_spread $stage [flop_arrivals]
 } else {
   file copy -force $spef $build_dir/$stage.spef.tmp
   file rename -force $build_dir/$stage.spef.tmp $build_dir/$stage.spef
