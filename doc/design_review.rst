@@ -222,9 +222,17 @@ it. The state says whether it is fixed, and by which run.
        placement the registers' spread falls from 140.8 to 107.0 ps and
        ``u_w_gate``'s group stands 15.5 ps early; global route then misses
        setup by 10.4 ps from ``out_tag`` to that group, and 284 gate groups
-       stand more than 10 ps late (trial ``clk-4``). Not yet routed. Open.
+       stand more than 10 ps late (trial ``clk-4``). After routing, the
+       clock round of the ECO rounds brings flop groups further than 40 ps
+       from the flops' mean at SS to within 30 ps, with delay cells in
+       front of an early group's highest node or by removing the delay
+       cells of a chain that drives one late flop. In ``rebuild-4`` it
+       delayed ``g_column[3].u_west.g_lane[7]``'s gate and bypassed one of
+       ``u_reset.west_rst_n``'s delay cells, and port skew passes at 32.4,
+       33.9 and 34.9 ps at SS, TT and FF. Skew at the flops is 87.5 ps at
+       SS against 44 ps. Open on skew.
      - run ``top-9c`` (clock stage and global route), probe ``clk-3``,
-       trial ``clk-4``
+       trial ``clk-4``, run ``rebuild-4``
    * - C5
      - The top's IR drop reads 3.72% and 3.37% against its 2% share, and
        the supply model stopped 44 um short of the east edge.
@@ -275,14 +283,17 @@ it. The state says whether it is fixed, and by which run.
        registers (trial ``rebuild-2``) left hold at -1.3 ps but took their
        input setup to -10.9 ps, and was reverted. Rounds after the first
        now repair on the extraction of the round before, holding 10 ps of
-       setup while they repair hold: in ``rebuild-3`` the timing round
-       left one endpoint at -12.8 ps out of 417 hold buffers, and the last
-       round took it to +5.0 ps on its extraction, with setup at +2.5 ps.
-       The sign-off of ``rebuild-3`` reads setup and hold met at every
-       corner in ``func`` and ``shift``. Fixed at the top.
+       setup while they repair hold: in ``rebuild-4`` the timing round
+       left hold at -12.8 ps after 300 hold buffers, and the last round
+       took it to +5.0 ps on its extraction, with setup at +7.2 ps. The
+       sign-off of ``rebuild-4`` reads setup and hold met at every corner
+       in ``func`` and ``shift`` (+4.7 ps, +5.0 ps). Fixed at the top. The
+       hold buffers come after the rounds' slew repair, and in
+       ``rebuild-4`` a chain of them left 7 pins at 353.2 ps of slew at SS
+       against 320 ps; open.
      - runs ``signoff-2``, ``eco-1``, ``eco-2``, ``ndr-1``, ``eco-5``,
        ``signoff-4``, ``signoff-5``, ``rebuild-1``, ``rebuild-2``,
-       ``rebuild-3``
+       ``rebuild-3``, ``rebuild-4``
    * - C7
      - 181 top pins miss the slew limit, led by the SE pins of clock gates
        outside the scan-enable tree, and 26 tile pins by up to 28 ps.
@@ -448,11 +459,11 @@ scripts against the records.
        layers. In ``rebuild-3`` it took ``u_tile_0``, ``u_tile_1`` and
        ``u_tile_4`` from +10.0, +10.1 and +17.2 ps to +4.4, +1.7 and
        +1.0 ps at SS on the round's extraction. The own clock check
-       on ``rebuild-3`` puts all eight within 10 ps at SS (+0.2 to +6.2 ps),
-       and at +4.0 to +18.0 ps at TT and +7.5 to +26.4 ps at FF. Fixed at
+       on ``rebuild-4`` puts all eight within 10 ps at SS (+0.2 to +6.2 ps),
+       and at +4.1 to +18.1 ps at TT and +7.6 to +26.6 ps at FF. Fixed at
        SS; open at TT and FF.
      - runs ``top-9b``, ``top-10a``, ``own-3``, ``rebuild-1``,
-       ``rebuild-3``
+       ``rebuild-3``, ``rebuild-4``
    * - C16
      - The through-bus stages are fenced in exclusive regions 12 um wide,
        which keep the stages' gated clock trees and repair buffers out.
@@ -696,9 +707,9 @@ scripts against the records.
        register, inside ``u_tile_4``, is reached at 395.3 ps. The top's
        views now correct each clock tree path with every tile pin plus the
        tile view's own tree, and ``make check-views`` passes at every
-       corner. Flat timing on ``rebuild-3``, after the ECO rounds, meets
+       corner. Flat timing on ``rebuild-4``, after the ECO rounds, meets
        hold with +0.3 ps at FF across the tile boundary and setup with
-       +2.5 ps at SS. Fixed.
+       +5.6 ps at SS. Fixed.
      - run ``rebuild-1``, probes on its floorplan and clock-stage tile,
-       ``rebuild-3``
+       ``rebuild-3``, ``rebuild-4``
 

@@ -9,25 +9,29 @@ two rows along the north and south edges, with their pins facing a central
 spine that holds the 17 SRAMs and the top's logic.
 
 The macro is not signed off. The figures on this page come from run
-rebuild-3, the layout of the RTL of commit 16eedbc. Its top is the routed top
-of run rebuild-1 with the clock, timing and last ECO rounds of commits
-566a654 and 9d7dff8, and its tile is rebuild-1's. The run is recorded at
-commit 8b26127.
+rebuild-4, the layout of the RTL of commit 16eedbc. Its top is the routed top
+of run rebuild-1 after that run's first ECO round, finished with the clock,
+timing and last ECO rounds of commit 18f1f23, and its tile is rebuild-1's.
 
-The tile passes (``SIGNOFF PASS``, 28 checks passed). The top is open
-(``SIGNOFF OPEN``, 27 checks passed, open on the IR drop and the clocks).
-In the top's sign-off, setup and hold are met at every corner in ``func``
-and ``shift``, the worst setup with 2.5 ps at SS and the worst hold with
-5.0 ps at FF. The skew of the port registers misses at every corner on one
-register, and ``VSS`` drops 2.14% against the top's 2% share. The route has
-no marker and no short. The DRC deck, run on 330 of the die's 1,650
-windows, finds no marker outside the rules that stock blocks break, and the
-GDS's metal and vias trace to the cells' pins without a short or an open.
-The clock tree misses its insertion and skew targets (see Insertion delay).
+The tile passes (``SIGNOFF PASS``, 28 checks passed). The top fails
+(``SIGNOFF FAIL``, 26 checks passed). Its electrical check fails on the slew
+at SS, which reaches 353.2 ps against 320 ps on 7 D pins
+(``u_axi.g_r_entry[*].data_q[236]``) in ``func`` and ``shift``. Its clocks
+check fails only because the project's list of pending misses still holds a
+row for the port skew, and that row no longer covers any miss. Every item of
+the clocks check passes. The IR drop is open, because ``VSS`` drops 2.14%
+against the top's 2% share. In the top's sign-off, setup and hold are met at
+every corner in ``func`` and ``shift``, the worst setup with 4.7 ps at SS
+and the worst hold with 5.0 ps at FF, and every port register lies within
+the port-skew limit at every corner. The route has no marker and no short.
+The DRC deck, run on 330 of the die's 1,650 windows, finds no marker outside
+the rules that stock blocks break, and the GDS's metal and vias trace to the
+cells' pins without a short or an open. The clock tree misses its insertion
+and skew targets (see Insertion delay).
 
 The clock, port, scan, view and grid figures on this page were measured
 with ``make integration-figures`` on the hand-off views and the final DEF of
-rebuild-3. The IR, power and sign-off figures come from the reports of the
+rebuild-4. The IR, power and sign-off figures come from the reports of the
 two sign-offs of that run.
 
 Outline and pins
@@ -53,7 +57,7 @@ output takes the same height on the east edge. The rest of both edges and
 the whole of the north and south edges hold no signal pin. Every bus runs
 from bit 0 at its south end to its highest bit at its north end.
 
-.. list-table:: Signal pins of run rebuild-3, from south to north
+.. list-table:: Signal pins of run rebuild-4, from south to north
    :header-rows: 1
 
    * - ports
@@ -125,10 +129,10 @@ west edge and 32 on the east edge. The through-bus output keeps the input's
 bit order, so each bit leaves the east edge at most 0.816 um south of the
 height at which it enters on the west edge.
 
-These figures were read from the final DEF of run rebuild-3, in which
-``flow/eis_top/pins.tcl`` placed all 1,333 signal pins. The LEF of the same
-run holds the same 1,333 pins, all on M4, and the ends of its bands lie at
-the positions in the table.
+These figures were read from the final DEF of run rebuild-4, which holds all
+1,333 signal pins as ``flow/eis_top/pins.tcl`` placed them. The LEF of the
+same run holds the same 1,333 pins, all on M4, and the ends of its bands lie
+at the positions in the table.
 
 The abstract obstructs M1 to M9 and the threshold-voltage layers over the
 whole outline, so you can route nothing across the macro. The macro routes
@@ -150,11 +154,11 @@ Insertion delay
 ~~~~~~~~~~~~~~~
 
 The table gives the arrival of the rising clock edge after the port, on the
-extracted wires of run rebuild-3. Each arrival is the midpoint of the early
+extracted wires of run rebuild-4. Each arrival is the midpoint of the early
 and the late arrival under the 5% derates of ``eis_top.sdc``. The figures
 were measured with ``sta`` on the top's hand-off netlist, SPEF and
 constraints, with the tile's Liberty views in place of the tiles. The means
-agree with the clock figures of the top's sign-off in rebuild-3 to 0.1 ps.
+agree with the clock figures of the top's sign-off in rebuild-4 to 0.1 ps.
 
 A tile's registers are counted as the arrival at its ``clk`` pin plus the
 tile's own insertion from the root of its tree. That insertion is the mean
@@ -164,7 +168,7 @@ SPEF and ``eis_tile.sdc``. It is 246.3, 187.1 and 155.7 ps at SS, TT and FF,
 and the short wire from the pin to the root is left out. Within a tile the
 registers spread over 51.5, 38.9 and 31.8 ps.
 
-.. list-table:: Clock arrival after the port, run rebuild-3 (ps)
+.. list-table:: Clock arrival after the port, run rebuild-4 (ps)
    :header-rows: 1
 
    * - clock pins
@@ -172,44 +176,44 @@ registers spread over 51.5, 38.9 and 31.8 ps.
      - TT
      - FF
    * - ``clk``, mean over the top's 19,611 registers
-     - 521.1
-     - 402.7
-     - 336.0
+     - 521.0
+     - 402.6
+     - 335.9
    * - ``clk``, the top's 19,595 flops
-     - 441.7 to 572.3
-     - 344.3 to 451.5
-     - 288.9 to 383.7
+     - 485.5 to 573.0
+     - 373.1 to 452.2
+     - 308.9 to 384.4
    * - ``clk``, spread of those flops (of the middle 96%)
-     - 130.5 (65.5)
-     - 107.2 (61.1)
-     - 94.8 (59.2)
+     - 87.5 (67.3)
+     - 79.1 (61.3)
+     - 75.5 (57.6)
    * - ``clk``, the 8 tiles' ``clk`` pins
      - 275.1 to 281.1
-     - 219.7 to 233.7
-     - 187.9 to 206.8
+     - 219.6 to 233.7
+     - 187.8 to 206.8
    * - ``clk``, the tiles' registers, mean of each tile
-     - 521.5 to 527.4
+     - 521.4 to 527.4
      - 406.8 to 420.8
      - 343.6 to 362.5
    * - ``clk``, the tiles' registers, all
-     - 503.1 to 560.6
-     - 391.9 to 444.8
+     - 503.0 to 560.6
+     - 391.8 to 444.8
      - 330.9 to 381.6
    * - ``clk``, the 16 lockup latches
-     - 304.9 to 429.2
+     - 304.9 to 425.7
      - 242.1 to 336.6
-     - 205.7 to 285.9
+     - 205.8 to 285.9
    * - ``clk``, the 17 SRAM clock pins (estimate)
-     - 425.8 to 541.1
-     - 331.6 to 436.0
-     - 277.9 to 375.6
+     - 419.5 to 541.1
+     - 326.0 to 436.1
+     - 272.6 to 375.7
    * - ``pclk``, mean over its 84 registers
      - 121.3
      - 87.1
      - 67.9
    * - ``pclk``, the 84 registers
      - 51.0 to 131.2
-     - 36.9 to 94.3
+     - 36.9 to 94.2
      - 28.9 to 73.7
 
 The 19,611 registers of the first row are the top's flops and its 16
@@ -218,7 +222,7 @@ pin load comes from their typical-only Liberty model.
 
 Balance your tree so that your registers that exchange data with the macro
 are clocked one mean insertion after the macro's clock pin. Treat ``clk`` as
-a sink with 521.1 ps at SS, 402.7 ps at TT and 336.0 ps at FF, and ``pclk``
+a sink with 521.0 ps at SS, 402.6 ps at TT and 335.9 ps at FF, and ``pclk``
 with 121.3, 87.1 and 67.9 ps. The port budgets count from a register
 clocked at about these means. The Liberty views time each port from its
 clock pin with the insertion included, so a timing run of the SoC with them
@@ -227,26 +231,26 @@ Of the insertion at SS, 142.3 ps lie between the ``clk`` pin and the output
 of the trunk's third repeater (``clock_centre``) at the die's centre.
 
 The tree misses the specification's targets at SS. Its mean insertion is
-521.1 ps against 500 ps. Its skew is 130.5 ps over the flops and 267.4 ps
+521.0 ps against 500 ps. Its skew is 87.5 ps over the flops and 268.1 ps
 with the lockup latches, against 44 ps. The lockup latches are clocked from
 other branches on purpose. Every tile is clocked later than the top's
 flops. Of the 24 tile alignments at the three corners, 13 lie within 10 ps
-of the mean of the top's flops, and the worst is 26.4 ps (``u_tile_5`` at
+of the mean of the top's flops, and the worst is 26.6 ps (``u_tile_5`` at
 FF).
 
-The sign-off's skew check of the 2,996 port registers of ``clk`` misses at
-every corner on one register, ``u_reset.west_rst_n``, the west-edge register
-of ``rst_n``. It lies 48.3 ps from the mean at SS, 45.9 ps at TT and
-44.5 ps at FF, against 44.4 ps. The 84 port registers of ``pclk`` meet
+The sign-off's skew check of the port registers passes at every corner. The
+2,996 port registers of ``clk`` lie at most 32.4 ps from the mean at SS,
+33.9 ps at TT and 34.9 ps at FF, against 44.4 ps, the worst being
+``u_axi.g_r_entry[0].data_q[40]``. The 84 port registers of ``pclk`` meet
 their limit.
 
 The sign-off reads the clock slew at TT on the clock pins of the
 registers, which are the 19,695 flops and lockup latches of both clocks.
 Every one meets the 60 ps limit, the worst
-(``u_control.u_regfile.cam_q[51]``) with 54.1 ps. The ``CLK`` pins of the
+(``u_control.u_regfile.cam_q[51]``) with 54.0 ps. The ``CLK`` pins of the
 clock gates are not held to this limit. On leaves routed on M2 and M3 they
 reach about 200 ps at TT, a figure read on the top of run rebuild-1 and not
-measured again on rebuild-3.
+measured again in rebuild-4.
 
 Clock gating and test enable
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -273,13 +277,13 @@ drives ``apb_ready`` and ``apb_slverr`` from registers, and it takes the next
 access only after it has seen the acknowledge fall. One write takes 29
 ``clk`` cycles, or 6 ``pclk`` cycles at 200 MHz, in the bench's
 ``apb_reset`` run on the RTL and on the final netlist in the top's sign-off
-of rebuild-3. An access that arrives while a job's parameters are being
+of rebuild-4. An access that arrives while a job's parameters are being
 broadcast waits until the broadcast ends.
 
 The constraints bound each path between the clocks to one ``clk`` period
 (888 ps) with no hold check, and the held address and data to 1,332 ps. The
 crossing lies wholly inside the macro, so you need no constraint of your own
-for it. The sign-off's crossing check passes in rebuild-3.
+for it. The sign-off's crossing check passes in rebuild-4.
 
 Resets
 ------
@@ -337,7 +341,7 @@ the round robin between tiles take up to about 58 of them (Lignite-EIS
 specification, section Throughput and sizes). With a NoC that answers each
 read 200 cycles after its address handshake and never stalls, the bench's
 ``workload`` run gives 1.309 samples a cycle against the 1.272 required
-(the top's sign-off in rebuild-3). A longer latency slows the engine down
+(the top's sign-off in rebuild-4). A longer latency slows the engine down
 but does not change its output. The ``farfill`` run holds back a tile's read
 data, and the ``awstall`` run holds ``axi_awready`` low for 1,200 cycles, and
 both pass in the same sign-off, on the RTL and on the final netlist.
@@ -401,36 +405,38 @@ constant in each mode (see Scan).
 
 The table below gives the worst slack at each interface in ``func``, with
 setup at SS and hold at FF, where each is worst. It was measured with
-``sta`` on the hand-off views of run rebuild-3 (netlist, SPEF and the tile's
+``sta`` on the hand-off views of run rebuild-4 (netlist, SPEF and the tile's
 Liberty), with ``eis_top.sdc`` as written. That file counts the port delays
 from the clock arrival at two reference registers, and not from the mean
-arrival itself (see Hand-off views). The ``clk`` register lies 0.0, +0.5
-and +0.3 ps from the mean arrival at SS, TT and FF, and the ``pclk`` register
-+6.6, +4.5 and +3.3 ps. The slack of a ``clk`` input in the table is
-therefore that much worse for setup, and that much better for hold, than it
-would be from the mean arrival itself, and that of an output the other way
-round. Under the derates, ``sta`` takes the reference register's late
-arrival for setup and its early arrival for hold, with no pessimism removed
-against the capturing register, and the table keeps this.
+arrival itself (see Hand-off views). The ``clk`` register is clocked 0.1,
+3.3 and 5.3 ps before the mean arrival at SS, TT and FF, and the ``pclk``
+register 6.6, 4.5 and 3.3 ps after it. Where the register is clocked after
+the mean, as for ``pclk``, the slack of an input in the table is that much
+worse for setup and that much better for hold than it would be from the mean
+arrival itself. Where it is clocked before the mean, as for ``clk``, the
+input gains for setup and loses for hold. An output moves the other way
+round in both cases. Under the derates, ``sta`` takes the reference
+register's late arrival for setup and its early arrival for hold, with no
+pessimism removed against the capturing register, and the table keeps this.
 
-.. list-table:: Port slack in func, run rebuild-3 (ps)
+.. list-table:: Port slack in func, run rebuild-4 (ps)
    :header-rows: 1
 
    * - ports
      - setup at SS
      - hold at FF
    * - AXI inputs
-     - 27.7
-     - 10.2
+     - 5.8
+     - 9.4
    * - AXI outputs
-     - 186.9
-     - 38.9
+     - 186.0
+     - 44.0
    * - ``isp_*``
-     - 38.3
-     - 10.4
+     - 39.5
+     - 9.7
    * - ``enc_*``
-     - 40.9
-     - 70.2
+     - 40.0
+     - 75.4
    * - APB inputs and ``presetn``
      - 2,111.3
      - 7.5
@@ -439,26 +445,28 @@ against the capturing register, and the table keeps this.
      - 10.0
    * - ``rst_n``
      - 46.3
-     - 12.4
+     - 23.5
    * - ``irq``
-     - 333.1
-     - 70.1
+     - 332.5
+     - 74.9
    * - ``scan_in``
-     - 186.5
-     - 11.7
+     - 181.8
+     - 10.7
    * - ``scan_out``
-     - 356.1
-     - 37.6
+     - 355.1
+     - 42.8
 
 Every interface meets its budget in ``func`` at SS, TT and FF, so you can
 use the port budgets as given.
 
-The top's sign-off in rebuild-3 meets every setup and hold path at every
-corner in both modes, the worst setup with 2.5 ps at SS and the worst hold
-with 5.0 ps at FF, both inside the macro. Every output meets its budget at
-SS, TT and FF in both modes, and the output figures of the table agree with
-the output items of that sign-off to 0.1 ps. The inputs in ``shift`` were
-not measured port by port.
+The top's sign-off in rebuild-4 meets every setup and hold path at every
+corner in both modes. The worst setup, 4.7 ps at SS, is the input path from
+``axi_wready`` to ``u_axi.w_done``, which the table gives with 5.8 ps. The
+worst hold, 5.0 ps at FF, lies inside the macro. Every output meets its
+budget at SS, TT and FF in both modes. The output hold figures of the table
+agree with the output items of that sign-off to 0.1 ps. The table's output
+setup figures lie 1.2, 4.9 and 7.6 ps below the sign-off's at SS, TT and FF.
+The inputs in ``shift`` were not measured port by port.
 
 Scan
 ----
@@ -472,7 +480,7 @@ latch is clocked from the launching side and holds its data for half a
 period across the skew between the top's tree and the tile's. Chain 8 holds
 the ``pclk`` flops of the APB slave.
 
-.. list-table:: Scan chains, run rebuild-3
+.. list-table:: Scan chains, run rebuild-4
    :header-rows: 1
 
    * - chains
@@ -494,19 +502,22 @@ the ``pclk`` flops of the APB slave.
 The scan flops have an inverting output, and the last column gives the
 polarity of the whole chain. Chains 1 to 3 hold 13,756 flops. The tile's
 eight chains hold 1,413 or 1,414 flops each. ``make integration-figures``
-traced each chain of the hand-off netlists of rebuild-3, with the same
+traced each chain of the hand-off netlists of rebuild-4, with the same
 trace as ``make sim-scan``, and found all 110,127 scan flops on a chain and
 no flop without scan. ``make sim-scan``, which shifts a pseudo-random
 pattern through every chain of the final netlists of both levels, passed on
-rebuild-1 but has not been run on the top netlist of rebuild-3.
+those of rebuild-4. Each of the 9 chains of the top and the 8 of the tile
+shifted as traced.
 
 Shift both clocks at 100 MHz with ``scan_en`` at 1. A full load takes 13,756
 shift cycles, 137.6 us. The constraints have no separate capture mode. In
-rebuild-3, setup in ``shift`` meets with 662.0 ps at SS, and hold meets in
+rebuild-4, setup in ``shift`` meets with 662.0 ps at SS, and hold meets in
 both modes, the worst with 5.0 ps at FF. The change of ``scan_en`` between
-shift and capture is not timed, and the time that it needs to settle has
-not been measured. Every pin of the macro meets the slew limit in
-rebuild-3, the worst (``_40270_/Y``) with 312.3 ps against 320 ps at SS.
+shift and capture is not timed, and the time that it needs to settle has not
+been measured. The macro misses the slew limit in rebuild-4. At SS the 7 D
+pins of ``u_axi.g_r_entry[*].data_q[236]`` reach 353.2 ps against 320 ps, in
+``func`` and in ``shift``, and every other pin meets the limit. At TT and FF
+every pin meets it.
 
 Hand-off views
 --------------
@@ -516,7 +527,7 @@ from the final database of ``make top-final``, in one OpenROAD session per
 corner. The top is built, timed and streamed on the tile's views in
 ``build/eis_tile/views``, which ``make tile-views`` writes. ``make signoff``
 rebuilds both levels and runs the sign-off. The files below are those of
-run rebuild-3.
+run rebuild-4.
 
 .. list-table::
    :header-rows: 1
@@ -553,7 +564,7 @@ run rebuild-3.
      - timing of the macro alone in scan shift
    * - ``build/eis_tile/views/``
      - the tile's GDS, LEF, netlist, SDC, and Liberty and SPEF for each
-       corner, from rebuild-1, which rebuild-3 keeps
+       corner, from rebuild-1, which rebuild-4 keeps
      - flat timing and simulation below the top's netlist
 
 Note the following about these files:
@@ -562,7 +573,7 @@ Note the following about these files:
   for them. Their LEF and typical-only Liberty come from the kit, and their
   simulation models are ``rtl/sim/fakeram_256x64.sv`` and
   ``rtl/sim/fakeram7_128x64.sv``.
-- In rebuild-3 the sign-off found every cell of ``eis_top.gds`` drawn as
+- In rebuild-4 the sign-off found every cell of ``eis_top.gds`` drawn as
   in the database and traced the GDS's metal and vias to the cells' pins.
   It traced the tile's cell and the SRAM cells only to their pins, and the
   kit has no LVS deck, so no device was extracted. The tile's own sign-off
@@ -571,24 +582,24 @@ Note the following about these files:
   carry the same parasitics and differ only in their header. The corners
   differ in cell delay alone.
 - ``eis_top.sdc`` counts the port delays from the clock pins of
-  ``g_column[3].u_west.g_lane[7].g_used.out_row_q[12]$_DFF_P_`` (``clk``)
-  and ``u_control.u_apb_slave.apb_rdata[6]$_SDFF_PP0_`` (``pclk``), which
+  ``g_column[3].u_east.fill_data[238]$_DFF_P_`` (``clk``) and
+  ``u_control.u_apb_slave.apb_rdata[6]$_SDFF_PP0_`` (``pclk``), which
   ``at_mean_arrival`` picks when the view script reads the constraints on
-  the extracted wires at SS. The ``clk`` register is clocked 0.0, +0.5 and
-  +0.3 ps from the mean arrival at SS, TT and FF, and the ``pclk`` register
-  +6.6, +4.5 and +3.3 ps. The port slack under Port timing is counted from
-  these registers.
+  the extracted wires at SS. The ``clk`` register is clocked 0.1, 3.3 and
+  5.3 ps before the mean arrival at SS, TT and FF, and the ``pclk`` register
+  6.6, 4.5 and 3.3 ps after it. The port slack under Port timing is counted
+  from these registers.
 - The Liberty views give a ``min_clock_tree_path`` and
-  ``max_clock_tree_path`` for ``clk`` of 284.9 and 575.3 ps at SS, 228.1
-  and 455.7 ps at TT, and 195.2 and 389.4 ps at FF (rising edge). The
-  maximum lies 3 to 6 ps after the latest register of the table (572.3,
-  451.5 and 383.7 ps), which is a flop of the top. The minimum lies 7 to
+  ``max_clock_tree_path`` for ``clk`` of 284.9 and 576.1 ps at SS, 228.1
+  and 456.5 ps at TT, and 195.2 and 389.4 ps at FF (rising edge). The
+  maximum lies 3 to 5 ps after the latest register of the table (573.0,
+  452.2 and 384.4 ps), which is a flop of the top. The minimum lies 7 to
   10 ps after the earliest tile ``clk`` pin and 10 to 20 ps before the
   earliest register, a lockup latch.
   ``write_timing_model`` takes a tile's clock pin for a register and leaves
   out the tile's own tree. The view script therefore adds each tile's own
   clock tree path to the arrival at its pin and widens the view's paths
-  where a tile's registers lie outside them. In rebuild-3 it changed no
+  where a tile's registers lie outside them. In rebuild-4 it changed no
   value. Balance your tree on the table under Insertion delay.
 - ``eis_top.v`` holds no filler, tap or decap cell, because the view script
   leaves out every cell without a signal pin. ``eis_top.pg.v`` keeps them.
@@ -617,7 +628,7 @@ strap centres, measured from the die's lower-left corner.
      - 31 at y = 2.7 to 326.7 um
 
 The table gives the grid that ``flow/eis_top/pdn.tcl`` builds, read from the
-final DEF of run rebuild-3.
+final DEF of run rebuild-4.
 
 You must feed the macro from above, through V9 onto its M9 straps. The
 abstract gives the supply pins only as the ends of the M8 straps at the west
@@ -651,7 +662,7 @@ the east edge and 23.49 um from the north and south edges. The feed list of
 the sign-off configuration is generated from the top's database by
 ``flow/eis_top/supply_model.py``, which fails when a feed point misses its
 own rail's M9 strap. The top's IR figures below were read with this grid
-and this feed list, 616 feed points on each rail, in run rebuild-3.
+and this feed list, 616 feed points on each rail, in run rebuild-4.
 
 IR budget
 ~~~~~~~~~
@@ -680,7 +691,7 @@ The two shares take the whole 3%, so none of it is left for the SoC grid.
 Any drop in your grid, bumps and package up to the feed points comes on top
 of the macro's 3% and must fit in the SoC's own supply budget.
 
-The top does not meet its share yet. In run rebuild-3 it drops 1.60% on
+The top does not meet its share yet. In run rebuild-4 it drops 1.60% on
 ``VDD`` (11.2 mV, at ``u_tile_7``), within its share, and 2.14% on ``VSS``
 (15.0 mV, at the gyro table's SRAM ``u_control.u_attitude.u_table.u_ram`` in
 the north-west corner), over it. The tile drops 0.47% on ``VDD`` and 0.48%
@@ -693,8 +704,8 @@ Power figures
 The analysis draws the power of the workload run at the typical corner. The
 SRAMs are assumed at 4 mW for each 256x64 bank and 2 mW for the 128x64 gyro
 table. The sign-off adds these figures to the power of the SRAMs' Liberty
-models, on average 3.17 mW each in run rebuild-3, so the analysis draws
+models, on average 3.17 mW each in run rebuild-4, so the analysis draws
 about 7.2 mW for each bank and 5.2 mW for the gyro table. The SRAM models
 are abstract, so these figures are estimates. Each tile counts with the
-25.17 mW of its own sign-off in rebuild-3, and the whole macro draws
+25.17 mW of its own sign-off in rebuild-4, and the whole macro draws
 348.0 mW in the same run, also an estimate.

@@ -611,3 +611,23 @@ tile's abstract. The tile's ``tile-5`` row gives its extracted figures.
      - 0 (router)
      - 12,244
      - *make signoff from an empty build folder*
+   * - rebuild-4
+     - eis_tile, ``rebuild-1``'s tile, signed off again
+     - ``SIGNOFF PASS``, 28 checks
+     - +7.9
+     - 0.00
+     - 1.1
+     - 0
+     - 0 (sign-off: routing, DRC and LVS pass)
+     - 8,153
+     - *make signoff from an empty build folder*
+   * - rebuild-4
+     - eis_top, ``rebuild-1``'s route with the clock round of ``18f1f23`` and the timing and last ECO rounds after its first
+     - routed to 0 markers in each round; ``SIGNOFF FAIL``: 26 passed; failed: electrical (slew at SS on 7 pins), clocks (pending row only); open: ir
+     - +4.7
+     - 0.00
+     - 5.0
+     - 0
+     - 0 (sign-off: routing, DRC and LVS pass)
+     - 12,236
+     - *make signoff from an empty build folder*

@@ -10,7 +10,7 @@ through-bus.
 
 ![eis_top after detailed routing](runs/pictures/eis_top_route_small.png)
 
-The picture shows `eis_top` after its ECO rounds (run `rebuild-3`, 0
+The picture shows `eis_top` after its ECO rounds (run `rebuild-4`, 0
 markers), without the power grid, drawn by the final stage: the eight
 tiles in two rows, the spine between them with the 16 cache banks, and the
 west column with the AXI, APB and control logic. The tile, routed clean and
@@ -24,31 +24,37 @@ command counts as signed off.
 
 - **The layout of the RTL repair** (the RTL of commit `16eedbc`) was
   built from an empty `build/` by the stage targets that `make signoff`
-  calls in run `rebuild-1`. Run `rebuild-3` adds three ECO rounds to the
-  top after its first one (commits `566a654` and `9d7dff8`): a clock round
-  that splits the clock nets over 55 ps at TT and buffers the clock of
-  each tile more than 10 ps late at SS beside its clk pin, a timing round,
-  and a last round for what the timing round leaves. Their record is in
-  *make signoff from an empty build folder*, section Run rebuild-3.
+  calls in run `rebuild-1`. Run `rebuild-4` adds three ECO rounds to the
+  top after its first one (commits `566a654`, `9d7dff8` and `18f1f23`):
+  a clock round, a timing round, and a last round for what the timing
+  round leaves. The clock round splits the clock nets whose register or
+  latch pins exceed 55 ps at TT, moving only those pins, buffers the clock
+  of each tile more than 10 ps late at SS beside its clk pin, and brings
+  flop groups further than 40 ps from the flops' mean at SS to within
+  30 ps. Their record is in *make signoff from an empty build folder*,
+  section Run rebuild-4.
 - **`eis_tile` is signed off**: `SIGNOFF PASS`, 28 checks, on
-  `rebuild-1`'s tile, signed off again in `rebuild-3`. Setup +7.9 ps and
-  hold +7.8 ps on the extracted wires after its ECO round.
-- **`eis_top`** in `rebuild-3`: `SIGNOFF OPEN`, 27 checks passed, open
-  on the IR drop (VSS 2.14% against 2% at the gyro table's SRAM, C5) and
-  the clocks check (port skew 48.3 ps against 44.4 ps on
-  `u_reset.west_rst_n`). Setup and hold are met at every corner in `func`
-  and `shift` (setup +2.5 ps, hold +5.0 ps at FF), clock slew meets its
-  limit at TT, and routing, DRC, LVS, the electrical rules, the bench, the
-  mutants and equivalence pass. The figures are recorded with `--record`.
-  `eis_top` is therefore not signed off.
-- **The own checks** on `rebuild-3`'s layouts: `flat-timing` passes
-  (hold +0.3 ps at FF across the tile boundary) and `check-views` passes
-  at every corner at both levels; `check-clocks` fails on the listed
-  misses (the tile's insertion and skew at SS, the top's insertion at SS
-  and skew, and the tiles' alignment at TT and FF). Utilization,
-  channels, outline, SLVT and `sim-scan` passed on `rebuild-1` and were
-  not run again; `rebuild-3` keeps its tile and floorplan, but `sim-scan`
-  has not shifted the chains of its changed top netlist.
+  `rebuild-1`'s tile, signed off again in `rebuild-4`. The sign-off reads
+  setup +7.9 ps and hold +1.1 ps (+7.8 ps on the flow's own extraction
+  after its ECO round).
+- **`eis_top`** in `rebuild-4`: `SIGNOFF FAIL`, 26 checks passed. It
+  fails the electrical rules: slew 353.2 ps against 320 ps at SS on 7 D
+  pins of `u_axi`'s read entries (bit 236), behind a chain of hold buffers
+  of the timing round, which no round checks for slew after adding them
+  (row `eis_top:electrical`). The clocks check failed only on its pending
+  row, which is now removed: port skew is 32.4, 33.9 and 34.9 ps at SS, TT
+  and FF against 44.4 ps, and clock slew meets its limit at TT. The IR
+  drop is open (VSS 2.14% against 2% at the gyro table's SRAM, C5). Setup
+  and hold are met at every corner in `func` and `shift` (setup +4.7 ps,
+  hold +5.0 ps at FF), and routing, DRC, LVS, the bench, the mutants and
+  equivalence pass. The figures are recorded with `--record`.
+- **The own checks** on `rebuild-4`'s layouts: `flat-timing` passes (setup +5.6 ps at SS, hold +0.3 ps at FF across the tile boundary); `check-views` passes at every corner at both levels;
+  `check-clocks` fails on the listed misses (the tile's insertion and skew
+  at SS, the top's insertion at SS and skew, and the tiles' alignment at
+  TT and FF); `sim-scan` passes on both levels' final netlists and the
+  slice check on the tile. Utilization, channels, outline and SLVT passed
+  on `rebuild-1` and were not run again, since `rebuild-4` keeps its tile
+  and floorplan.
 - **The last `make signoff` itself** is `signoff-5` on the release commit
   `3778efd`, 6 hours 5 minutes on the earlier machine.
 
@@ -100,13 +106,13 @@ Known limitations of 1.0, as `signoff/pending` gave them at its release:
 
 The figures of `rebuild-1` come from the layouts of the RTL repair, built
 from an empty `build/` by the stage targets of `make signoff`, and those of
-`rebuild-3` from the same layouts after the top's clock, timing and last
+`rebuild-4` from the same layouts after the top's clock, timing and last
 ECO rounds; older runs are named in the last column.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 0.888 ns | tile, routed, after its ECO round, extracted: WNS +7.9 ps, hold +7.8 ps at FF; the sign-off's slack check passes | `rebuild-1` |
-| top timing | 0.888 ns | routed, after its ECO rounds, the sign-off's extraction: setup and hold met at every corner in `func` and `shift` (setup +2.5 ps, hold +5.0 ps at FF), in the sign-off, which times each tile by its Liberty view; flat timing across the hierarchy (`make flat-timing`): setup +2.5 ps at SS, hold +5.7 ps at SS and +0.3 ps at FF across the tile boundary, in `func` and in `shift` | `rebuild-3` |
+| core clock, SS 0.63 V 100 C, 5% OCV | 0.888 ns | tile, routed, after its ECO round, extracted: WNS +7.9 ps, hold +7.8 ps at FF; the sign-off's slack check passes with +7.9 ps and +1.1 ps | `rebuild-1`, `rebuild-4` |
+| top timing | 0.888 ns | routed, after its ECO rounds, the sign-off's extraction: setup and hold met at every corner in `func` and `shift` (setup +4.7 ps, hold +5.0 ps at FF), in the sign-off, which times each tile by its Liberty view; flat timing across the hierarchy (`make flat-timing`): setup +5.6 ps at SS, hold +5.7 ps at SS and +0.3 ps at FF across the tile boundary, in `func` and in `shift` | `rebuild-4` |
 | throughput | at least 1.272 samples a cycle | 1.309 (`workload` bench run, 200-cycle read latency) | the top's sign-off in `rebuild-1` |
 | tile size | about 25,000 cells | 42,194 cells from synthesis at `CYCLES_PER_SAMPLE` 4, 45,906 routed | `tile-7` |
 | top's own logic | about 16,000 cells | 46,279 from synthesis, 51,553 placed | `top-3` |
@@ -116,13 +122,13 @@ ECO rounds; older runs are named in the last column.
 | channels between tiles | at most 12 um | 6.000 um | `make check-channels` |
 | SLVT share | at most 32% of cells | tile 1.34%, top 0%, engine 1.18% (before routing) | `make check-slvt`, *Own checks* |
 | tile clock tree | 300 ps mean insertion, 44 ps skew | routed and extracted: 306.5 ps mean, 51.5 ps skew at SS (both missed), 224.9 and 38.9 ps at TT, 181.6 and 31.7 ps at FF; the sign-off's clock checks pass, slew at TT included | `make check-clocks` and `signoff run` in `rebuild-1` |
-| top clock tree | 500 ps mean insertion, 44 ps skew at the flops; each tile's mean within 10 ps of the top's | routed and extracted: 521.2 ps mean and 130.5 ps skew at SS (both missed), 402.8 and 107.2 ps at TT, 336.1 and 94.8 ps at FF (skew missed; 103.7, 88.7 and 81.0 ps in `rebuild-1`); tiles' registers +0.2 to +6.2 ps from the top's flops at SS, +4.0 to +18.0 ps at TT and +7.5 to +26.4 ps at FF (5 and 6 of 8 missed) | `make check-clocks` in `rebuild-3` |
+| top clock tree | 500 ps mean insertion, 44 ps skew at the flops; each tile's mean within 10 ps of the top's | routed and extracted: 521.2 ps mean and 87.5 ps skew at SS (both missed), 402.7 and 79.1 ps at TT, 335.9 and 75.5 ps at FF (skew missed); tiles' registers +0.2 to +6.2 ps from the top's flops at SS, +4.1 to +18.1 ps at TT and +7.6 to +26.6 ps at FF (6 and 6 of 8 missed); port registers within 32.4, 33.9 and 34.9 ps of the mean (the sign-off's limit 44.4 ps) | `make check-clocks` and `signoff run` in `rebuild-4` |
 | cache read, uncontended | at most 7 cycles | 7 cycles, every one of 4,541 reads | `make check-latency`, *Scan, four-state and latency simulations* |
 | through-bus latency | exactly 2 cycles | 2 cycles, 3,367 words | `make check-latency` |
-| scan chains | every flop on a chain | 9 chains hold all 110,127 scan flops, and every chain of the tile's and the top's final netlists shifts through | `make sim-scan` in `rebuild-1` |
+| scan chains | every flop on a chain | 9 chains hold all 110,127 scan flops, and every chain of the tile's and the top's final netlists shifts through | `make sim-scan` in `rebuild-4` |
 | coverage | 90% of lines and branches | top 100% and 99.87%, tile 100% and 100% | `signoff run --only coverage` |
 | static IR drop | 3% per rail (1% tile, 2% top) | tile 0.47% on each rail; top: VDD within its share, VSS 2.14% at the gyro table's SRAM (missed; the SRAM's own node alone, drawing 5.2 mW in the analysis against 2.0 mW specified), with the supply model of the integration notes | `signoff-2n`; `rebuild-1` |
-| routing | no violations, DRC and LVS clean | tile: 0 markers; top: 0 markers after iteration 6 of its route and after each ECO round; the sign-off passes routing, DRC (on the windows that its deck drew) and LVS at both levels | `rebuild-1`, `rebuild-3` |
+| routing | no violations, DRC and LVS clean | tile: 0 markers; top: 0 markers after iteration 6 of its route and after each ECO round; the sign-off passes routing, DRC (on the windows that its deck drew) and LVS at both levels | `rebuild-1`, `rebuild-4` |
 | CI | about 20 minutes | 19.6 minutes on a clean clone (20.8 beside another run) | `ci-2`, `ci-1`, *CI on a clean clone* |
 | make signoff | within 6 hours | 6 h 5 min from an empty `build/` (missed) on the earlier machine; on this machine the same stage targets took 2 h 56 min to the top's views and 3 h 43 min to the end of the top's sign-off (`rebuild-1`, not `make signoff` itself) | `signoff-5`, `rebuild-1` |
 
@@ -149,19 +155,26 @@ Closed, each at the stage named:
 - The top's setup and hold (C6): the first ECO round repairs setup with 20
   ps in hand, and the timing and last rounds repair what it leaves on the
   extraction of the round before. The sign-off reads setup and hold met at
-  every corner in `func` and `shift` (`rebuild-3`), and flat timing across
+  every corner in `func` and `shift` (`rebuild-4`), and flat timing across
   the tile boundary meets both (hold +0.3 ps at FF).
 - The tiles' alignment at SS (C15): the clock round buffers the clock of
   each tile more than 10 ps late beside its clk pin, so that its branch
   runs on the clock layers. All eight tiles stand within 10 ps of the
   top's flops at SS (+0.2 to +6.2 ps), and no tile is later than in
-  `signoff-5` at any corner (`rebuild-3`).
-- Clock slew at TT: the clock round splits every clock net whose register
-  or latch pins exceed 55 ps at TT (four nets in `rebuild-3`), and the
-  sign-off's clock slew check passes.
+  `signoff-5` at any corner (`rebuild-4`).
+- Clock slew at TT: the clock round gives every clock net whose register
+  or latch pins exceed 55 ps at TT a copy of its driver for those pins
+  alone (four nets in `rebuild-4`), and the sign-off's clock slew check
+  passes.
+- Port skew and the top's skew (C4): the clock round brings flop groups
+  further than 40 ps from the flops' mean at SS to within 30 ps, and its
+  splits no longer move clock gates with their groups. Port skew is 32.4,
+  33.9 and 34.9 ps at SS, TT and FF against 44.4 ps, and the own check's
+  skew 87.5, 79.1 and 75.5 ps (103.7, 88.7 and 81.0 ps in `rebuild-1`;
+  `rebuild-4`).
 - The top's Liberty views give each clock tree path with the tiles' own
   trees counted, and `make check-views` passes at every corner at both
-  levels (`rebuild-3`; on `rebuild-1`'s views the correction took the fast
+  levels (`rebuild-4`; on `rebuild-1`'s views the correction took the fast
   view's latest path from 213.7 to 395.3 ps).
 - The top routes clean by itself (C22): with the rails' stacks at two cuts
   a layer, its route ends at 0 markers after iteration 6 (`rebuild-1`).
@@ -210,18 +223,19 @@ Closed, each at the stage named:
 
 Open:
 
-- The top's clock (C4, C15): port skew 48.3 ps against 44.4 ps on the west-edge register of
-  `rst_n` (48.0 ps in `rebuild-1`), and in the own check 130.5 ps of
-  skew at SS (103.7 ps in `rebuild-1`, the cause of the increase not
-  traced) and the tiles' registers up to 18.0 ps after the top's flops at
-  TT and 26.4 ps at FF, a spread between the corners that no aim at one
-  corner can fit into 10 ps.
+- The top's signal slew (`rebuild-4`): 353.2 ps against 320 ps at SS on
+  7 D pins of `u_axi`'s read entries, behind hold buffers that the timing
+  round adds after its slew repair; no round reads slew after its hold
+  repair.
+- The top's clock (C4, C15): 87.5 ps of skew at SS against 44 ps in the
+  own check, and the tiles' registers up to 18.1 ps after the top's flops
+  at TT and 26.6 ps at FF, 0.1 and 0.2 ps later than in `rebuild-3`, a
+  spread between the corners that no aim at one corner can fit into
+  10 ps.
 - The clock gates' CLK pins, which the sign-off's clock slew check does
   not count, reach up to about 200 ps of slew at TT on leaves routed on M2
   and M3 (read in the clock round's first version on `rebuild-1`); the
   clock round splits only nets over 55 ps at register and latch pins.
-- The integration notes still give the figures of `signoff-5`; they have
-  not been brought to `rebuild-3`.
 - The tile's clock (C12): 306.5 ps mean insertion and 51.5 ps skew at SS
   against 300 and 44 ps on the routed wires (`rebuild-1`).
 - The top's IR drop (C5): VSS drops 2.14% against 2% at the gyro table's
